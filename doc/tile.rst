@@ -1,0 +1,119 @@
+Tile boundary
+=============
+
+``mac_tile`` is hardened once and placed eight times. Every input is
+registered at the tile edge and every output leaves from a register, so each
+path across the boundary is register to register. ``ROWS`` is 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst``
+     - in
+     - 1
+     - synchronous reset, active high, registered at the edge
+   * - ``act_in``
+     - in
+     - 14·ROWS
+     - coded activation of row r at bits 14r+13 : 14r
+   * - ``weight_in``
+     - in
+     - 32
+     - weight of tile column c at bits 8c+7 : 8c
+   * - ``step_valid``
+     - in
+     - 1
+     - ``act_in`` and ``weight_in`` carry a step
+   * - ``step_first``
+     - in
+     - 1
+     - first step of a chunk (the accumulator takes preload + product)
+   * - ``step_last``
+     - in
+     - 1
+     - last step of a chunk (the drain registers take the final sums)
+   * - ``fault_en``
+     - in
+     - 1
+     - invert one product bit of this step
+   * - ``fault_row``, ``fault_col``
+     - in
+     - 2, 2
+     - unit that the fault hits
+   * - ``fault_bit``
+     - in
+     - 5
+     - product bit that the fault inverts (0 to 20)
+   * - ``drain_valid``
+     - in
+     - 1
+     - one drain and preload shift
+   * - ``preload_sel``
+     - in
+     - 2
+     - 0 zero, 1 ``preload_in``, 2 the psum leaving the same column
+   * - ``preload_in``
+     - in
+     - 34
+     - preload value, with ``drain_valid``
+   * - ``psum_valid``
+     - out
+     - 1
+     - ``psum_out`` and ``psum_flag`` carry a drained psum
+   * - ``psum_out``
+     - out
+     - 34
+     - drained psum
+   * - ``psum_flag``
+     - out
+     - 1
+     - the residue of ``psum_out`` is not zero
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - the tile's two scan chains (``scan_out`` is 0 in the RTL)
+
+Timing at the boundary
+----------------------
+
+Cycle numbers are those at the tile's ports.
+
+* A step presented in cycle t has its product registered in P at the edge
+  ending cycle t+1 and added into A at the edge ending t+2. ``step_first``
+  makes A take D + P, other steps A + P. ``fault_en`` travels with its step.
+* ``step_last`` in cycle t makes D of every unit take the final sum at the
+  edge ending t+2, straight from the adder, at the same time as A.
+* ``drain_valid`` may be presented from cycle t+2 on. A chunk's 16 drain
+  shifts are counted inside the tile: shifts 4j to 4j+3 move column j down
+  by one unit each. The value leaving row ROWS-1 goes to the column's checker,
+  and row 0 takes the preload that ``preload_sel`` selects. Only the shifting
+  column moves.
+* Drained psum number i (0 to 15) is column i / 4, row 3 - (i mod 4). It
+  appears at ``psum_out`` with ``psum_valid`` and its ``psum_flag`` 4 cycles
+  after its ``drain_valid``: input register, shift, checker stage, output
+  register.
+* Preload number i ends in the unit that psum i left, so a preload order equal
+  to the drain order puts every value back in its unit. ``preload_sel`` = 2
+  recirculates a column, which is how a one-block job carries its psums to the
+  next chunk without a read of the psum buffer.
+* The next chunk's ``step_first`` may be presented in the same cycle as the
+  last ``drain_valid``. With ``step_last`` in cycle t, the 16 drains in cycles
+  t+2 to t+17 and the next ``step_first`` in t+17, a block-chunk takes
+  272 cycles.
+* The drain counter returns to 0 after 16 shifts and on reset.
+
+A drain whose psums the top discards (the preload of a rerun) shifts out stale
+values, which may be flagged. The top ignores ``psum_valid`` and ``psum_flag``
+for such a drain.
