@@ -117,3 +117,22 @@ Cycle numbers are those at the tile's ports.
 A drain whose psums the top discards (the preload of a rerun) shifts out stale
 values, which may be flagged. The top ignores ``psum_valid`` and ``psum_flag``
 for such a drain.
+
+Details at the boundary
+-----------------------
+
+* ``preload_sel`` = 3 selects zero, as 0 does.
+* ``rst`` is registered at the edge like every other input. A step or drain
+  presented while ``rst`` is high is dropped, and the output pipeline and the
+  drain counter are cleared. One cycle of ``rst`` is enough, and the cycle
+  after it falls is accepted.
+* ``scan_en`` and ``scan_in`` are not registered. ``scan_en`` goes straight to
+  the test pins of the clock gates.
+* While ``psum_valid`` is low, ``psum_out`` holds the last drained psum and
+  ``psum_flag`` is 0.
+* The checker reads the column's bottom drain register. The two registers
+  after it, on the way to ``psum_out``, are not covered by the residue check.
+* A final-sum load and a drain shift must not fall on the same edge. If they
+  do, the final sum is taken.
+* The units are the generate instances ``g_row[r].g_col[c].u_unit``. Their
+  registers are ``p_reg``, ``acc_reg`` and ``drain_reg``.
