@@ -263,6 +263,9 @@ port or compute on the wrong data, with clean status.
 4. To keep one block every 272 cycles in one-block jobs, activation and
    weight packets of a chunk are interleaved, at least one ACT packet for each
    8 weight payload beats.
+5. The JOB header of job n+2 is sent only after the last ACT and WEIGHT
+   packet of job n, because a third JOB header is held off until the running
+   job has started its last block-chunk.
 
 Neva-MAC holds off a packet, by ``fill_ready`` low, while its staging register
 or its target bank is not free. It never drops or reorders an accepted beat.
@@ -288,6 +291,10 @@ replay limit, Neva-MAC:
 If the limit is used up, the block-chunk's psums are kept as they are, the
 status bit of each tile that flagged is set for that block's results (sticky
 for the rest of the job), and ``err_flag`` is set. The job then goes on.
+
+A flag abandons the following block-chunk whether it is still taking its
+preload or already computing. A block's status bits are merged when one of its
+windows closes, so a flag that was replayed never sets them.
 
 Replays change no result value, only time. In a job with a fault of mode 1 and
 a limit of at least 1, the results are those of the fault-free job, with clean
@@ -317,7 +324,11 @@ row r and column 4t + i/4.
 
 A result slot is held until its 16 beats have been taken. When the receiver
 holds ``res_ready`` low, the array goes on until it needs the slot of a block
-that has not been sent, and then waits. Nothing is dropped.
+that has not been sent, and then waits. Nothing is dropped. A block takes
+its new slot at the first drain of a block-chunk, so with ``res_ready`` low a
+block can run the first chunk of the next job and waits at the last step of
+its second. The preload has priority on the psum buffers' read port, so a result beat
+can wait up to 16 cycles for its read.
 
 Throughput
 ----------

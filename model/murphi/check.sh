@@ -1,0 +1,102 @@
+#!/bin/bash
+set -u -o pipefail
+
+if [ $# -lt 3 ]; then
+  echo "usage: check.sh MODEL NAME pass|MESSAGE [CONSTANT=VALUE ...] [MISS=TEXT ...] [DEADLOCK=MODE]"
+  exit 1
+fi
+
+model=$1
+name=$2
+expect=$3
+shift 3
+
+settings=()
+misses=()
+deadlock=stuck
+# A cover named in MISS= may stay unreached, because this size cannot reach it.
+for argument in "$@"; do
+  case $argument in
+    MISS=*) misses+=("${argument#MISS=}") ;;
+    DEADLOCK=*) deadlock=${argument#DEADLOCK=} ;;
+    *) settings+=("$argument") ;;
+  esac
+done
+
+out=${MODEL_BUILD:-build/model}
+threads=${MODEL_THREADS:-4}
+mkdir -p "$out"
+
+# CONSTANT OVERRIDES
+cp "$model" "$out/$name.m"
+for setting in "${settings[@]}"; do
+  constant=${setting%%=*}
+  value=${setting#*=}
+  if ! grep -q "^  $constant: " "$out/$name.m"; then
+    echo "FAIL $name: no constant $constant in $model"
+    exit 1
+  fi
+  sed -i "s/^  $constant: [^;]*;/  $constant: $value;/" "$out/$name.m"
+done
+
+# GENERATE AND COMPILE
+if ! rumur --threads "$threads" --deadlock-detection "$deadlock" --output "$out/$name.c" "$out/$name.m" > "$out/$name.rumur.log" 2>&1; then
+  echo "FAIL $name: rumur rejected the model (see $out/$name.rumur.log)"
+  exit 1
+fi
+if ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.gcc.log" 2>&1; then
+  echo "FAIL $name: gcc failed (see $out/$name.gcc.log)"
+  exit 1
+fi
+
+# RUN
+start=$(date +%s)
+timeout "${MODEL_TIMEOUT:-300}" "$out/$name" > "$out/$name.log" 2>&1
+status=$?
+seconds=$(( $(date +%s) - start ))
+if [ $status -eq 124 ]; then
+  echo "FAIL $name: no verdict within ${MODEL_TIMEOUT:-300} s"
+  exit 1
+fi
+
+states=$(grep -a -o '[0-9]* states, [0-9]* rules fired' "$out/$name.log" | tail -1)
+errors=$(grep -a -o '[0-9]* error(s) found' "$out/$name.log" | grep -o '^[0-9]*')
+unreached=$(grep -a 'not hit' "$out/$name.log" | sed 's/^[[:space:]]*//')
+allowed=0
+while read -r line; do
+  [ -n "$line" ] || continue
+  for text in "${misses[@]}"; do
+    if [[ $line == *"$text"* ]]; then
+      allowed=$((allowed + 1))
+      break
+    fi
+  done
+done <<< "$unreached"
+
+if grep -a -q 'No error found' "$out/$name.log"; then
+  found="no error"
+elif ! grep -a -q 'error trace for the error' "$out/$name.log" && [ -n "$errors" ] && [ "$errors" -eq "$allowed" ]; then
+  found="no error"
+  states="$states, $allowed cover(s) not reachable here"
+elif ! grep -a -q 'error trace for the error' "$out/$name.log" && [ -n "$unreached" ]; then
+  found="cover not reached: $(echo "$unreached" | head -1)"
+else
+  found=$(sed 's/\x1b\[[0-9;]*m//g' "$out/$name.log" | grep -A2 'error trace for the error' | sed -n '3p' | sed 's/^[[:space:]]*//')
+  [ -n "$found" ] || found="no verdict in the log"
+fi
+
+if [ "$expect" = pass ]; then
+  if [ "$found" = "no error" ]; then
+    echo "PASS $name: $states in $seconds s"
+    exit 0
+  fi
+  echo "FAIL $name: $found ($states in $seconds s, trace in $out/$name.log)"
+  exit 1
+fi
+
+if [ "$found" != "no error" ] && [[ $found == *"$expect"* ]]; then
+  echo "PASS $name: counterexample as expected: $found ($states in $seconds s)"
+  exit 0
+fi
+echo "FAIL $name: expected \"$expect\", got: $found ($states in $seconds s)"
+exit 1
