@@ -7,8 +7,18 @@
     "rtl/mac_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "neva_mac_tb",
     "files": [
@@ -33,13 +43,39 @@
     "inc": [],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=smoke", "+test=workload"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=multiblock",
+      "+test=extremes",
+      "+test=backpressure",
+      "+test=faults",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=cases"
+    ],
+    "data": [
+      "tests/cases"
+    ]
   },
   "spec": "doc/tile.rst",
   "model": null,
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/config.mk", "sdc": ["constraints/mac_tile_func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "constraints/mac_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,45 @@
+include = "signoff/neva_mac.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/top/results/asap7/neva_mac/base/1_2_yosys.v"
+odb = "build/top/results/asap7/neva_mac/base/6_final.odb"
+gds = "build/top/results/asap7/neva_mac/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/neva_mac_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/neva_mac_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit's model of this register file has other ports than its LEF and Liberty.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "mac_tile"
+lef = "build/tile/views/mac_tile.lef"
+gds = "build/tile/results/asap7/mac_tile/base/6_final.gds"
+lib = { slow = "build/tile/views/mac_tile_ss.lib", fast = "build/tile/views/mac_tile_ff.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside reset, synchronized on both edges by two flops"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after synthesis and the chains are stitched after placement"
