@@ -1,0 +1,74 @@
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+export DESIGN_NAME = neva_mac
+export DESIGN_NICKNAME = neva_mac
+export PLATFORM = asap7
+
+# TILE VIEWS
+# Synthesis keeps mac_tile a black box from its RTL and needs no view. The later stages
+# read the tile's abstract and timing views; point TILE_VIEWS elsewhere only for trials.
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/tile/views
+export TILE_LEF = $(TILE_VIEWS)/mac_tile.lef
+export TILE_LIB_SLOW = $(TILE_VIEWS)/mac_tile_ss.lib
+export TILE_LIB_FAST = $(TILE_VIEWS)/mac_tile_ff.lib
+
+# SYNTHESIS
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))'))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = mac_tile
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
+export SDC_FILE = $(PROJECT_ROOT)/constraints/neva_mac_flow.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+export COMMON_FLOW = $(PROJECT_ROOT)/flow/common
+export TOP_CONSTRAINTS = $(PROJECT_ROOT)/constraints
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+SRAM_NAMES = fakeram7_256x32 fakeram_256x128 fakeregfile_128x64
+SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# CORNERS
+# The SRAMs have one typical view, used at both corners under the SDC's 10% derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_FAST)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/die_area.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export TOP_UTILIZATION = 53
+export TOP_AREA_GROWTH = 1.30
+# The row channel is 32 rows: three rows of pass-through flops under their bits, with room
+# for their clock gate tree, hold buffers and taps. Column channels give the outer tiles'
+# pins their access and a place for repeaters.
+export TOP_ROW_CHANNEL = 8.64
+export TOP_COLUMN_CHANNEL = 6.48
+export TOP_PORT_STRIP = 2.16
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export TOP_FLOW_DIR = $(TOP_FLOW)
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,94 @@
+# SCAN SWAP
+source $::env(COMMON_FLOW)/scan_swap.tcl
+
+# PIN PLACEMENT
+# West edge on M6, which passes over the tiles: fill in the north half, result, error and scan
+# in the south half, and clk, rst_n and scan_en in the row channel so that they reach the
+# spine without crossing a tile. The pass-through bus crosses north to south on M7 with
+# bit i of pt_in straight above bit i of pt_out.
+proc port_bits {block pattern} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  if {![llength $names]} {
+    utl::error FLW 920 "No port matches $pattern."
+  }
+  return [lsort -dictionary $names]
+}
+
+proc on_track {grid value} {
+  set offset [lindex $grid 0]
+  set pitch [lindex $grid 1]
+  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
+# Spread names evenly from first to last along one edge, each on a track.
+proc spread_pins {names layer edge first last grid} {
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0}]
+  set index 0
+  foreach name $names {
+    set along [on_track $grid [expr {$first + $index * $step}]]
+    switch $edge {
+      west  { set location [list 0 $along] }
+      north { set location [list $along $::die_height] }
+      south { set location [list $along 0] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $::pin_size($layer) -force_to_die_boundary
+    incr index
+  }
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $units}]
+set ::die_height [expr {double([$die yMax]) / $units}]
+set tile_height [expr {double([[[ord::get_db] findMaster mac_tile] getHeight]) / $units}]
+set row_channel [expr {$::die_height - 2 * $tile_height}]
+
+set m6_grid {0.016 0.064}
+set m7_grid {0.016 0.064}
+set ::pin_size(M6) {0.4 0.032}
+set ::pin_size(M7) {0.032 0.4}
+set margin 1.0
+
+set fill_pins [concat [port_bits $block fill_valid] [port_bits $block fill_ready] [lreverse [port_bits $block fill_data*]]]
+set result_pins [concat [port_bits $block res_valid] [port_bits $block res_ready] [port_bits $block res_data*] \
+  [port_bits $block err_*] [port_bits $block scan_in*] [port_bits $block scan_out*]]
+
+set north_low [expr {$tile_height + $row_channel + $margin}]
+spread_pins $fill_pins M6 west $north_low [expr {$::die_height - $margin}] $m6_grid
+spread_pins [lreverse $result_pins] M6 west $margin [expr {$tile_height - $margin}] $m6_grid
+
+set channel_middle [expr {$tile_height + $row_channel / 2}]
+spread_pins {rst_n clk scan_en} M6 west [expr {$channel_middle - 1.6}] [expr {$channel_middle + 1.6}] $m6_grid
+
+set data_bits [port_bits $block pt_in_data*]
+set bus_in [concat [lrange $data_bits 0 255] pt_in_valid [lrange $data_bits 256 end]]
+set bus_out {}
+foreach name $bus_in {
+  lappend bus_out [string map {pt_in_ pt_out_} $name]
+}
+spread_pins $bus_in M7 north $margin [expr {$die_width - $margin}] $m7_grid
+spread_pins $bus_out M7 south $margin [expr {$die_width - $margin}] $m7_grid
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE"} {
+      set placed 1
+    }
+  }
+  if {!$placed} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  utl::error FLW 921 "Ports left without a pin: $unplaced"
+}

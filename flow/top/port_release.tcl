@@ -1,0 +1,11 @@
+# PORT CELLS RELEASE
+# Port buffers and pass-through flops go back to PLACED, so that repair may size them and
+# legalization may nudge them.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+utl::info FLW 954 "Released $released port cells."

@@ -1,0 +1,3 @@
+source $::env(TOP_FLOW_DIR)/port_buffers.tcl
+source $::env(TOP_FLOW_DIR)/port_release.tcl
+source $::env(TOP_FLOW_DIR)/scan_stitch.tcl

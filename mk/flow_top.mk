@@ -1,0 +1,64 @@
+TOP_WORK := $(CURDIR)/build/top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/neva_mac/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/neva_mac/base
+TOP_TILE_VIEWS ?= $(CURDIR)/build/tile/views
+
+# DFFHQx4 has no scan twin, so synthesis must not map flops to it. The platform's list
+# also bars ICG* and SDF*, which the RTL instantiates or the scan swap brings in.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	NUM_CORES=6 \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_OPENROAD = openroad -exit -no_splash -no_init -threads 6
+
+TOP_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram7_256x32.lef fakeram_256x128.lef fakeregfile_128x64.lef) $(TOP_TILE_VIEWS)/mac_tile.lef
+
+TOP_CI_WORK := $(TOP_WORK)/ci
+TOP_CI_RESULTS := $(TOP_CI_WORK)/results/asap7/neva_mac/base
+
+.PHONY: ci-top ci-top-synth top-synth top-floorplan top-place top-cts top-timing top-check top-picture
+
+# FLOW
+ci-top-synth: ## neva_mac: synthesis alone, mac_tile a black box, for signoff --early
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	@echo "neva_mac netlist: $(TOP_RESULTS)/1_2_yosys.v"
+
+top-synth: ## neva_mac: synthesis and the netlist database
+	$(TOP_ORFS) synth
+
+top-floorplan: ## neva_mac: die, tiles, SRAMs, pins, keep-outs, taps and power grid
+	$(TOP_ORFS) floorplan
+
+top-place: ## neva_mac: placement through detailed placement
+	$(TOP_ORFS) place
+
+top-cts: ## neva_mac: clock tree, SRAMs on the register tree, timing repair
+	$(TOP_ORFS) cts
+
+# REPORTS AND CHECKS
+top-timing: ## neva_mac: placed timing in func mode at SS and FF, worst paths and SLVT share
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/top/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing run
+
+top-check: ## neva_mac: placed top against the floorplan targets
+	TOP_CHECK_ODB=$(TOP_RESULTS)/3_place.odb TOP_CHECK_CONFIG=$(CURDIR)/flow/top/config.mk \
+		$(TOP_OPENROAD) scripts/check_floorplan_top.tcl
+
+top-picture: ## neva_mac: picture of the placed top in runs/
+	TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE_DEF=$(TOP_WORK)/3_place.def \
+		$(TOP_OPENROAD) flow/top/write_def.tcl
+	$(PYTHON_EXE) flow/top/picture.py $(TOP_WORK)/3_place.def runs/neva_mac_placed.png $(TOP_LEFS)
+
+# CI
+# A fresh run through global placement on the tile's current views, then the floorplan check.
+ci-top: ## neva_mac: CI flow from RTL through global placement, with the floorplan check
+	rm -rf $(TOP_CI_WORK)
+	$(TOP_ORFS) WORK_HOME=$(TOP_CI_WORK) 3_3_place_gp
+	TOP_CHECK_ODB=$(TOP_CI_RESULTS)/3_3_place_gp.odb TOP_CHECK_CONFIG=$(CURDIR)/flow/top/config.mk \
+		$(TOP_OPENROAD) scripts/check_floorplan_top.tcl
