@@ -56,7 +56,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=cases"
+      "+test=cases",
+      "+test=protocol"
     ]
   },
   "spec": "doc/spec.rst",

@@ -39,8 +39,12 @@ set_output_delay {*}$outside -max $budget $psum_outputs
 set_output_delay {*}$outside -min 0 $psum_outputs
 
 # SCAN
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max $budget $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -max $budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# scan_en is static in functional mode and has 3.0 ns inside the tile in shift mode. The flow
+# gives it the whole functional period, which is still tighter than either mode.
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

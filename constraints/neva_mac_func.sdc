@@ -56,9 +56,10 @@ set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN
-# The scan ports carry data in shift mode only. Here they get half the period outside, as the
-# pass-through does, so that every port stays constrained without an exception.
-set_input_delay {*}$outside -max 470 [get_ports {scan_in[*]}]
+# The scan ports carry data in shift mode only. Here they get a small outside share of 100 ps
+# so that every port stays constrained without an exception. The east tiles' chains end on
+# the west edge, about 250 um from their tiles.
+set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -54,7 +54,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=cases"
+      "+test=cases",
+      "+test=protocol"
     ],
     "data": [
       "tests/cases"

@@ -180,8 +180,12 @@ or replay happens in the same cycle as its clear, the new event wins:
    * - 20:16
      - C - 1 (chunks)
 
-One job runs and one more can wait. A third JOB header is held off by
-``fill_ready`` until the running job has started its last block-chunk.
+The decoder's job queue holds two JOB headers. A job leaves the queue when
+the sequencer takes its last block-chunk into its schedule, which can happen
+before that block-chunk's data has arrived. A JOB header that finds the queue
+full waits in the decoder's header register, and ``fill_ready`` holds off
+every beat behind it. So a stream of four JOB headers ahead of the first job's
+data hangs the port, and source rule 5 below prevents it.
 
 .. list-table:: FAULT (no payload)
    :header-rows: 1
@@ -264,11 +268,13 @@ port or compute on the wrong data, with clean status.
    weight packets of a chunk are interleaved, at least one ACT packet for each
    8 weight payload beats.
 5. The JOB header of job n+2 is sent only after the last ACT and WEIGHT
-   packet of job n, because a third JOB header is held off until the running
-   job has started its last block-chunk.
+   packet of job n.
 
-Neva-MAC holds off a packet, by ``fill_ready`` low, while its staging register
-or its target bank is not free. It never drops or reorders an accepted beat.
+Neva-MAC takes a beat whenever it has room for it: a header beat goes to the
+header register, an ACT payload beat to the one activation staging register
+and a WEIGHT payload beat to one of the two weight staging registers, even
+while their target bank is not free. ``fill_ready`` is low at the first beat
+that has no room. Neva-MAC never drops or reorders an accepted beat.
 
 A weight bank is free again once every block-chunk of its pass has closed its
 check window clean or used up its replays. An activation bank is free once its
@@ -291,6 +297,12 @@ replay limit, Neva-MAC:
 If the limit is used up, the block-chunk's psums are kept as they are, the
 status bit of each tile that flagged is set for that block's results (sticky
 for the rest of the job), and ``err_flag`` is set. The job then goes on.
+
+A kept flag stays in the block's psums, which are then no multiple of 63.
+Every later chunk of that block flags again and is rerun up to the limit, so
+``err_replay_count`` rises by the limit for each of them. Two faults in one
+unit can also cancel, and a chunk whose errors sum to a multiple of 63 is not
+flagged.
 
 A flag abandons the following block-chunk whether it is still taking its
 preload or already computing. A block's status bits are merged when one of its
@@ -324,11 +336,12 @@ row r and column 4t + i/4.
 
 A result slot is held until its 16 beats have been taken. When the receiver
 holds ``res_ready`` low, the array goes on until it needs the slot of a block
-that has not been sent, and then waits. Nothing is dropped. A block takes
-its new slot at the first drain of a block-chunk, so with ``res_ready`` low a
-block can run the first chunk of the next job and waits at the last step of
-its second. The preload has priority on the psum buffers' read port, so a result beat
-can wait up to 16 cycles for its read.
+that has not been sent, and then waits. Nothing is dropped. The eight psum
+slots are a pool shared by all blocks: a block-chunk takes a free slot for its
+new psums when it starts, gives its old slot back when its window closes, and
+a final slot is given back when its last beat has been taken. The array waits
+only when no slot is free. The preload has priority on the psum buffers' read
+port, so a result beat can wait up to 16 cycles for its read.
 
 Throughput
 ----------

@@ -476,3 +476,18 @@ The read port of the psum buffers belongs to a PRELOAD from a slot in every
 cycle of it. The result unit reads a beat in any other cycle when its output
 buffer has room. A one-block bypass and a preload from zero leave the port to
 the result unit.
+
+Where the RTL differs from the models
+-------------------------------------
+
+Two choices of the sequencer RTL differ from the tables above. Both are in the
+interface document and are covered by the testbench's ``protocol`` run, but
+neither has been model-checked yet, so the models must be brought up to them.
+
+* The eight psum slots are one pool. A block-chunk takes a free slot when it
+  starts, not at its first drain, and any block can take any slot. The array
+  waits only when no slot is free.
+* A job leaves the decoder's queue when the sequencer takes its last
+  block-chunk into its schedule, which can be before that block-chunk's data
+  has arrived. Three JOB headers ahead of the data are therefore taken, and
+  the fourth holds the port. Source rule 5 still prevents the hang.

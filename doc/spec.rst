@@ -107,8 +107,14 @@ in the cycle of the last drain, so the period is 272 cycles.
   the drained psums as that block's old psums.
 * Otherwise the preload is read from the block's old slot in the psum buffer,
   one entry a cycle during the drain.
-* Drained psums are written to the block's new slot. A block owns two slots,
-  used in turn chunk by chunk, so four blocks use all 128 entries.
+* Drained psums are written to the block-chunk's new slot. The eight slots of
+  16 entries are a pool: a block-chunk takes a free slot when it starts, and
+  its old slot is freed when its window closes. A four-block job holds at most
+  six slots, so two are left for results that wait for the receiver.
+
+The Murphi models checked a plan in which each block owns two fixed slots. The
+RTL's slot pool differs from it and is covered by the testbench alone, so the
+pool is an open item of the protocol check.
 
 A flag reaches the sequencer 5 cycles after the block-chunk's last psum leaves
 its column (checker output, tile output register, top input register,

@@ -9,8 +9,16 @@ CHECKS_STAGES := 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
 CHECKS_TILE_DB ?= $(or $(lastword $(wildcard $(addprefix $(CHECKS_TILE_RESULTS)/,$(CHECKS_STAGES)))),$(CHECKS_TILE_RESULTS)/3_place.odb)
 CHECKS_TOP_DB ?= $(or $(lastword $(wildcard $(addprefix $(CHECKS_TOP_RESULTS)/,$(CHECKS_STAGES)))),$(CHECKS_TOP_RESULTS)/3_place.odb)
 
-.PHONY: reset-xcheck slvt-share scan-flush scan-flush-tile scan-flush-top checks-fail-once \
-	fault-reset-xcheck fault-slvt-share fault-scan-flush fault-floorplan-tile fault-floorplan-top
+# Flat timing reads the sign-off runs' netlists and parasitics. The top's full run may go to either folder.
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_TILE_RUN ?= build/signoff/mac_tile_full
+FLAT_TOP_RUN ?= $(firstword $(wildcard build/signoff/neva_mac_full) build/signoff/neva_mac)
+FLAT_THREADS ?= 4
+FLAT_STA = sta -no_init -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl
+
+.PHONY: reset-xcheck slvt-share scan-flush scan-flush-tile scan-flush-top flat-timing checks-fail-once \
+	fault-reset-xcheck fault-slvt-share fault-scan-flush fault-floorplan-tile fault-floorplan-top \
+	fault-flat-timing fault-flat-timing-annotation
 
 # PROJECT CHECKS
 reset-xcheck: ## four-state reset simulation of neva_mac under Icarus
@@ -37,6 +45,28 @@ scan-flush-top:
 	SCAN_FLUSH_WORK=$(CHECKS_DIR)/scan_flush/neva_mac scripts/scan_flush.sh neva_mac \
 		$(CHECKS_TOP_DB) $(CHECKS_TOP_RESULTS)/scan_chains.tsv \
 		$(CHECKS_TILE_DB) $(CHECKS_TILE_RESULTS)/scan_chains.tsv
+
+# Each mode and corner gets a session of its own, because clock latencies mix between corners
+# loaded in one session.
+flat-timing: ## flat timing of neva_mac with the tile netlist in all eight places, both modes at SS and FF
+	@mkdir -p $(FLAT_DIR); \
+	passed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    log=$(FLAT_DIR)/$${mode}_$$corner.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_WORK=$(FLAT_DIR) \
+	      FLAT_TILE_RUN=$(FLAT_TILE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) $(FLAT_STA) > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E '^FLAT ' $$log || echo "FLAT TIMING FAIL: $$mode $$corner ended without a verdict (log $$log)"; \
+	    if [ $$status -eq 0 ] && grep -q "^FLAT TIMING PASS: $$mode $$corner$$" $$log; then passed=$$((passed + 1)); fi; \
+	  done; \
+	done; \
+	if [ $$passed -eq 4 ]; then \
+	  echo "FLAT TIMING PASS: func and shift at SS and FF"; \
+	else \
+	  echo "FLAT TIMING FAIL: $$passed of 4 mode and corner runs passed (logs in $(FLAT_DIR))"; \
+	  exit 1; \
+	fi
 
 # BAD INPUTS
 # $(call expect_miss,NAME,PATTERN,COMMAND) passes when COMMAND fails and its log holds PATTERN.
@@ -100,7 +130,27 @@ fault-floorplan-top:
 		|| { echo "NOT SHOWN floorplan-top: the rotation failed (log $(CHECKS_FAULTS)/top_tile_rotated.log)"; exit 1; }
 	$(call expect_miss,floorplan-top,FAIL tile_orientation_5,TOP_CHECK_ODB=$(CHECKS_FAULTS)/top_tile_rotated.odb TOP_CHECK_CONFIG=flow/top/config.mk $(CHECKS_OPENROAD) scripts/check_floorplan_top.tcl)
 
-CHECKS_FAULT_NAMES := reset-xcheck slvt-share scan-flush floorplan-tile floorplan-top
+fault-flat-timing:
+	$(call need_file,flat-timing,$(FLAT_TILE_RUN)/parasitics/SS.spef)
+	$(call need_file,flat-timing,$(FLAT_TOP_RUN)/layout/final.v)
+	@rm -rf $(CHECKS_FAULTS)/flat_wrong_design
+	@mkdir -p $(CHECKS_FAULTS)/flat_wrong_design/layout $(CHECKS_FAULTS)/flat_wrong_design/parasitics
+	@ln -s $(abspath $(FLAT_TOP_RUN)/layout/final.v) $(CHECKS_FAULTS)/flat_wrong_design/layout/final.v
+	@ln -s $(abspath $(FLAT_TILE_RUN)/parasitics/SS.spef) $(CHECKS_FAULTS)/flat_wrong_design/parasitics/SS.spef
+	$(call expect_miss,flat-timing,is the SPEF of mac_tile,FLAT_MODE=func FLAT_CORNER=SS FLAT_WORK=$(CHECKS_FAULTS)/flat FLAT_TILE_RUN=$(FLAT_TILE_RUN) FLAT_TOP_RUN=$(CHECKS_FAULTS)/flat_wrong_design $(FLAT_STA))
+
+fault-flat-timing-annotation:
+	$(call need_file,flat-timing-annotation,$(FLAT_TILE_RUN)/parasitics/SS.spef)
+	$(call need_file,flat-timing-annotation,$(FLAT_TOP_RUN)/parasitics/SS.spef)
+	@rm -rf $(CHECKS_FAULTS)/flat_bare_tile
+	@mkdir -p $(CHECKS_FAULTS)/flat_bare_tile/layout $(CHECKS_FAULTS)/flat_bare_tile/parasitics
+	@ln -s $(abspath $(FLAT_TILE_RUN)/layout/final.v) $(CHECKS_FAULTS)/flat_bare_tile/layout/final.v
+	@FAULT_IN=$(FLAT_TILE_RUN)/parasitics/SS.spef FAULT_OUT=$(CHECKS_FAULTS)/flat_bare_tile/parasitics/SS.spef \
+		tclsh tests/faults/spef_without_nets.tcl > $(CHECKS_FAULTS)/spef_without_nets.log 2>&1 \
+		|| { echo "NOT SHOWN flat-timing-annotation: the SPEF could not be stripped (log $(CHECKS_FAULTS)/spef_without_nets.log)"; exit 1; }
+	$(call expect_miss,flat-timing-annotation,drivers unannotated and [0-9]+ partly,FLAT_MODE=func FLAT_CORNER=SS FLAT_WORK=$(CHECKS_FAULTS)/flat FLAT_TILE_RUN=$(CHECKS_FAULTS)/flat_bare_tile FLAT_TOP_RUN=$(FLAT_TOP_RUN) $(FLAT_STA))
+
+CHECKS_FAULT_NAMES ?= reset-xcheck slvt-share scan-flush floorplan-tile floorplan-top flat-timing flat-timing-annotation
 
 checks-fail-once: ## run each project check on its bad input; passes only if every one fails as intended
 	@mkdir -p $(CHECKS_FAULTS)

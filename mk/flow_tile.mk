@@ -2,8 +2,9 @@ TILE_WORK := $(CURDIR)/build/tile
 TILE_RESULTS := $(TILE_WORK)/results/asap7/mac_tile/base
 TILE_CI_WORK := $(TILE_WORK)/ci
 TILE_CI_RESULTS := $(TILE_CI_WORK)/results/asap7/mac_tile/base
-TILE_VIEWS := $(TILE_WORK)/views
-TILE_VIEW_SOURCE ?= 3_place
+TILE_VIEWS ?= $(TILE_WORK)/views
+TILE_VIEW_SOURCE ?= 6_final
+TILE_VIEW_DB ?= $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb
 
 # The platform's own list also bars ICG* and SDF*, which the tile instantiates or swaps in.
 # DFFHQx4 has no scan twin, so synthesis must not map flops to it.
@@ -16,7 +17,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TILE_OPENROAD = openroad -exit -no_splash -no_init
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-slice-report tile-check tile-picture tile-abstract ci-tile
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-slice-report tile-check tile-picture tile-routed-picture tile-abstract ci-tile
 
 # FLOW
 tile-synth: ## mac_tile: synthesis
@@ -30,6 +31,12 @@ tile-place: ## mac_tile: placement through detailed placement
 
 tile-cts: ## mac_tile: clock tree and timing repair
 	$(TILE_ORFS) WORK_HOME=$(TILE_WORK) cts
+
+tile-route: ## mac_tile: global route with repair, detailed route and fill
+	$(TILE_ORFS) WORK_HOME=$(TILE_WORK) route
+
+tile-final: ## mac_tile: final database, DEF, SPEF and GDS
+	$(TILE_ORFS) WORK_HOME=$(TILE_WORK) finish
 
 # REPORTS AND CHECKS
 tile-slice-report: ## mac_tile: sliced registers against their slots after detailed placement
@@ -45,11 +52,15 @@ tile-picture: ## mac_tile: picture of the placed tile in build/tile
 		$(TILE_OPENROAD) flow/tile/save_picture.tcl
 	$(PYTHON_EXE) flow/tile/save_picture.py $(TILE_WORK)/placed_boxes.tsv $(TILE_WORK)/mac_tile_placed.png
 
+tile-routed-picture: ## mac_tile: picture of the routed tile in build/tile
+	$(PYTHON_EXE) flow/tile/save_routed_picture.py $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/mac_tile_routed.png
+
 # VIEWS
 # Each corner is written in a session of its own.
 tile-abstract: ## mac_tile: abstract LEF and SS and FF Liberty for the top
-	for corner in slow fast; do \
-		VIEWS_DB=$(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb VIEWS_CORNER=$$corner VIEWS_DIR=$(TILE_VIEWS) \
+	for corner in slow typical fast; do \
+		VIEWS_DB=$(TILE_VIEW_DB) VIEWS_CORNER=$$corner VIEWS_DIR=$(TILE_VIEWS) \
+		VIEWS_SPEF=$(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE_RESULTS)/6_final.spef) \
 		$(TILE_ORFS) WORK_HOME=$(TILE_WORK) RUN_SCRIPT=$(CURDIR)/flow/tile/write_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done

@@ -27,8 +27,8 @@ TOP_CI_RESULTS := $(TOP_CI_WORK)/results/asap7/neva_mac/base
 
 # FLOW
 ci-top-synth: ## neva_mac: synthesis alone, mac_tile a black box, for signoff --early
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys
-	@echo "neva_mac netlist: $(TOP_RESULTS)/1_2_yosys.v"
+	$(TOP_ORFS) WORK_HOME=$(TOP_CI_WORK) do-yosys-canonicalize do-yosys
+	@echo "neva_mac netlist: $(TOP_CI_RESULTS)/1_2_yosys.v"
 
 top-synth: ## neva_mac: synthesis and the netlist database
 	$(TOP_ORFS) synth

@@ -19,8 +19,8 @@ top-smoke: ## Run the smoke test of the top-level testbench on the RTL
 	verilator --binary --timing --assert -Wno-fatal -j 3 --top-module neva_mac_tb \
 	  -Mdir $(TOP_RTL_BUILD)/smoke_obj -o smoke \
 	  $(TOP_RTL_BENCH) $(TOP_RTL_FILES) $(TOP_RTL_MODELS)
-	$(TOP_RTL_BUILD)/smoke_obj/smoke +test=smoke +period_ns=0.943 | tee $(TOP_RTL_BUILD)/smoke.log
-	tail -n 1 $(TOP_RTL_BUILD)/smoke.log | grep -qx 'BENCH PASS'
+	$(TOP_RTL_BUILD)/smoke_obj/smoke +test=smoke +period_ns=0.943 +verilator+quiet | tee $(TOP_RTL_BUILD)/smoke.log
+	grep -v '^- ' $(TOP_RTL_BUILD)/smoke.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 top-cells: ## Count the top-level cells after a generic synthesis, with mac_tile as a black box
 	mkdir -p $(TOP_RTL_BUILD)

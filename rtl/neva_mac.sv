@@ -236,20 +236,20 @@ module neva_mac (
   localparam int CTRL_WIDTH = 23;
   localparam int CTRL_DEPTH = 4;
 
-  logic [CTRL_WIDTH-1:0] ctrl [CTRL_DEPTH+1];
+  logic [CTRL_WIDTH-1:0] ctrl [1:CTRL_DEPTH];
   logic [1:0]            bank_stage [3];
   logic                  preload_read_stage;
   logic [6:0]            preload_addr_stage;
-
-  assign ctrl[0] = {step_valid, step_first, step_last, fault_en, fault_row, fault_col, fault_bit, drain_valid, preload_sel};
 
   always_ff @(posedge clk)
     if (rst)
       for (int stage = 1; stage <= CTRL_DEPTH; stage++)
         ctrl[stage] <= '0;
-    else
-      for (int stage = 1; stage <= CTRL_DEPTH; stage++)
+    else begin
+      ctrl[1] <= {step_valid, step_first, step_last, fault_en, fault_row, fault_col, fault_bit, drain_valid, preload_sel};
+      for (int stage = 2; stage <= CTRL_DEPTH; stage++)
         ctrl[stage] <= ctrl[stage-1];
+    end
 
   always_ff @(posedge clk) begin
     bank_stage[0] <= {step_weight_bank, step_act_bank};

@@ -171,15 +171,10 @@ module sequencer (
 
   // DRAIN PIPELINE
   // One entry for every shift command, aligned with the psums as they come back from the tiles.
-  logic       pipe_any [PIPE_DEPTH+1];
-  logic       pipe_window [PIPE_DEPTH+1];
-  logic       pipe_last [PIPE_DEPTH+1];
-  logic [6:0] pipe_addr [PIPE_DEPTH+1];
-
-  assign pipe_any[0] = group_state == GROUP_RUN;
-  assign pipe_window[0] = group_state == GROUP_RUN && group_window;
-  assign pipe_last[0] = group_index == 4'd15;
-  assign pipe_addr[0] = {group_write_slot, group_index};
+  logic       pipe_any [1:PIPE_DEPTH];
+  logic       pipe_window [1:PIPE_DEPTH];
+  logic       pipe_last [1:PIPE_DEPTH];
+  logic [6:0] pipe_addr [1:PIPE_DEPTH];
 
   always_ff @(posedge clk)
     if (rst)
@@ -187,19 +182,25 @@ module sequencer (
         pipe_any[stage] <= 1'b0;
         pipe_window[stage] <= 1'b0;
       end
-    else
-      for (int stage = 1; stage <= PIPE_DEPTH; stage++) begin
+    else begin
+      pipe_any[1] <= group_state == GROUP_RUN;
+      pipe_window[1] <= group_state == GROUP_RUN && group_window;
+      for (int stage = 2; stage <= PIPE_DEPTH; stage++) begin
         pipe_any[stage] <= pipe_any[stage-1];
         pipe_window[stage] <= pipe_window[stage-1];
       end
+    end
 
-  always_ff @(posedge clk)
-    for (int stage = 1; stage <= PIPE_DEPTH; stage++) begin
+  always_ff @(posedge clk) begin
+    pipe_last[1] <= group_index == 4'd15;
+    pipe_addr[1] <= {group_write_slot, group_index};
+    for (int stage = 2; stage <= PIPE_DEPTH; stage++) begin
       pipe_last[stage] <= pipe_last[stage-1];
       pipe_addr[stage] <= pipe_addr[stage-1];
     end
+  end
 
-  // Stage 9 reaches the psum buffer pins with the tile output register. Stage 10 sees the flags.
+  // Stage 9 drives the psum buffer write while the psum sits in the tile output register. Stage 10 is level with its flag.
   assign psum_write_en = pipe_window[PIPE_DEPTH-1];
   assign psum_write_addr = pipe_addr[PIPE_DEPTH-1];
 

@@ -1,4 +1,3 @@
-# Usage: TOP_CHECK_ODB=placed.odb TOP_CHECK_CONFIG=config.mk openroad -exit check_floorplan_top.tcl
 set odb_file [expr {[info exists ::env(TOP_CHECK_ODB)] ? $::env(TOP_CHECK_ODB) : ""}]
 set config_file [expr {[info exists ::env(TOP_CHECK_CONFIG)] ? $::env(TOP_CHECK_CONFIG) : ""}]
 if {![file isfile $odb_file] || ![file isfile $config_file]} {
@@ -180,8 +179,8 @@ foreach inst $macros {
 result macro_legality [expr {![llength $illegal]}] [expr {[llength $illegal] ? [lrange $illegal 0 4] : "inside the die, on grid, fixed, no overlap"}]
 
 # KEEP-OUTS
-# No row and no standard cell within 0.54 um of a macro, nor within 1.08 um (tile) or
-# 1.62 um (SRAM) of its pin edge.
+# No row, standard cell or other macro within 0.54 um of a macro, nor within 1.08 um (tile)
+# or 1.62 um (SRAM) of its pin edge.
 set keepouts {}
 foreach inst $macros {
   set b [$inst getBBox]
@@ -209,6 +208,16 @@ foreach inst $cells {
     lassign $keepout name x1 y1 x2 y2
     if {[$b xMin] < $x2 && $x1 < [$b xMax] && [$b yMin] < $y2 && $y1 < [$b yMax]} {
       lappend intruders "[$inst getName] in the keep-out of $name"
+    }
+  }
+}
+foreach keepout $keepouts {
+  lassign $keepout name x1 y1 x2 y2
+  foreach other $macros {
+    if {[$other getName] eq $name} continue
+    set o [$other getBBox]
+    if {[$o xMin] < $x2 && $x1 < [$o xMax] && [$o yMin] < $y2 && $y1 < [$o yMax]} {
+      lappend intruders "[$other getName] in the keep-out of $name"
     }
   }
 }

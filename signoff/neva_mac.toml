@@ -2,6 +2,9 @@ include = "signoff/neva_mac.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+tile_views = "build/tile/views"
+
 [files]
 synth = "build/top/results/asap7/neva_mac/base/1_2_yosys.v"
 odb = "build/top/results/asap7/neva_mac/base/6_final.odb"
@@ -28,9 +31,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "mac_tile"
-lef = "build/tile/views/mac_tile.lef"
+lef = "$tile_views/mac_tile.lef"
 gds = "build/tile/results/asap7/mac_tile/base/6_final.gds"
-lib = { slow = "build/tile/views/mac_tile_ss.lib", fast = "build/tile/views/mac_tile_ff.lib" }
+lib = { slow = "$tile_views/mac_tile_ss.lib", typical = "$tile_views/mac_tile_tt.lib", fast = "$tile_views/mac_tile_ff.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -9,6 +9,10 @@ module neva_mac_tb;
   localparam int RES_BURSTY = 2;
   localparam int RES_LOW = 3;
 
+  // A preload holds the psum read port for 16 cycles. The 4 more cover the read
+  // and the output register, which the specification leaves open.
+  localparam int RESULT_GAP_MAX = 20;
+
   // DUT
   logic clk = 1'b0;
   logic rst_n;
@@ -68,6 +72,7 @@ module neva_mac_tb;
     finished = 1;
     $display("%0d fill beats and %0d result beats checked, %0d replays and %0d kept flags expected",
              fill_beats, result_beats, model.total_replays, model.kept_flags);
+    $display("longest wait for the next beat of a block: %0d cycles", gap_max);
     $display("run %s ended at cycle %0d with %0d errors", test_name, cycle, error_count);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -112,16 +117,20 @@ module neva_mac_tb;
   int burst_left;
   bit burst_low;
 
+  int offered_index;                  // stream position of the beat on the fill port, -1 for none
+  int hold_index;
+  int hold_until;
+
   always @(negedge clk)
     if (running)
       drive_inputs();
 
   task automatic drive_inputs();
     if (fill_taken && stream.beats.size() > 0)
-      void'(stream.beats.pop_front());
+      stream.take();
     fill_taken = 0;
     if (flush_fill) begin
-      stream.beats.delete();
+      stream.flush();
       flush_fill = 0;
     end
 
@@ -129,7 +138,7 @@ module neva_mac_tb;
     if (junk_inputs) begin
       fill_valid = cycle_random.below(2) == 1;
       fill_data = cycle_random.beat();
-    end else if (stream.beats.size() == 0) begin
+    end else if (stream.beats.size() == 0 || stream.consumed == hold_index && cycle < hold_until) begin
       fill_valid = 0;
       if (fill_junk)
         fill_data = cycle_random.beat();
@@ -143,6 +152,8 @@ module neva_mac_tb;
       if (fill_junk)
         fill_data = cycle_random.beat();
     end
+
+    offered_index = fill_valid && !junk_inputs ? stream.consumed : -1;
 
     // result port
     if (junk_inputs) begin
@@ -196,6 +207,26 @@ module neva_mac_tb;
   int job_first_beat[64];
   bit case_active;
   bit [279:0] case_expect[$];
+  bit gap_open;
+  int result_gap;
+  int gap_max;
+
+  // protocol case observations
+  bit record_moves;
+  int moved_cycle[int];
+  bit [279:0] recorded[$];
+  bit result_offered;
+  int offer_cycle;
+  int rise_cycle;
+  int rise_offered;
+  bit rise_fill_held;
+  bit rise_res_ready;
+  bit rise_res_valid;
+  bit hang_watch;
+  int hang_first;
+  int hang_last;
+  int hang_held;
+  bit hang_passed;
 
   always @(posedge clk)
     if (running)
@@ -289,6 +320,38 @@ module neva_mac_tb;
         end
       end
 
+      // next beat of a block within the read wait of a preload
+      if (gap_open) begin
+        if (in_reset) begin
+          gap_open = 0;
+        end else if (res_valid === 1'b1) begin
+          gap_open = 0;
+          if (result_gap > gap_max)
+            gap_max = result_gap;
+        end else if (++result_gap > RESULT_GAP_MAX) begin
+          fail($sformatf("next result beat of the block not offered %0d cycles after the last one moved",
+                         result_gap));
+          gap_open = 0;
+        end
+      end
+
+      if (res_valid === 1'b1 && !result_offered) begin
+        result_offered = 1;
+        offer_cycle = cycle;
+      end
+
+      if (hang_watch) begin
+        if (fill_move && offered_index >= hang_last)
+          hang_passed = 1;
+        if (fill_valid && fill_ready === 1'b0 && offered_index >= hang_first && offered_index <= hang_last)
+          hang_held++;
+        else
+          hang_held = 0;
+      end
+
+      if (fill_move && record_moves && offered_index >= 0)
+        moved_cycle[offered_index] = cycle;
+
       if (fill_move) begin
         fill_taken = 1;
         last_activity = cycle;
@@ -322,6 +385,9 @@ module neva_mac_tb;
         end
         if (model.expect_index[0] == 0 && model.expect_job[0] < 64)
           job_first_beat[model.expect_job[0]] = cycle;
+        recorded.push_back(res_data);
+        gap_open = model.expect_index[0] % BLOCK_BEATS != BLOCK_BEATS - 1;
+        result_gap = 0;
         model.take_result();
       end
 
@@ -344,6 +410,13 @@ module neva_mac_tb;
             fail("err_flag is 0 after a block with a kept flag was sent");
         end
       end
+      if (!errors_off && !settling && int'(err_replay_count) > count_last && cycle > clear_count_cycle + 1) begin
+        rise_cycle = cycle;
+        rise_offered = offered_index;
+        rise_fill_held = fill_valid && fill_ready === 1'b0;
+        rise_res_ready = res_ready;
+        rise_res_valid = res_valid === 1'b1;
+      end
       count_last = int'(err_replay_count);
     end
 
@@ -354,6 +427,7 @@ module neva_mac_tb;
       count_last = 0;
       beats_since_reset = 0;
       mismatch_shown = 0;
+      gap_open = 0;
       last_activity = cycle;
     end
 
@@ -384,6 +458,8 @@ module neva_mac_tb;
     stream.build(with_config, limit, clear_flag, clear_count, order, full_weight_packets);
     if (stream.order_broken)
       fail("stream builder found no packet that keeps the ordering rules");
+    if (stream.rules.broken_rule != 0)
+      fail($sformatf("stream breaks source rule %0d: %s", stream.rules.broken_rule, stream.rules.broken_note));
   endtask
 
   function automatic bit idle();
@@ -731,7 +807,10 @@ module neva_mac_tb;
       for (int i = 0; i < int'(case_info[1]); i++)
         case_expect.push_back(case_results[i]);
       for (int i = 0; i < int'(case_info[0]); i++)
-        stream.beats.push_back(case_beats[i]);
+        stream.put(case_beats[i]);
+      if (stream.rules.broken_rule != 0)
+        fail($sformatf("case %s breaks source rule %0d: %s", names[c], stream.rules.broken_rule,
+                       stream.rules.broken_note));
       case_active = 1;
       wait_idle();
       case_active = 0;
@@ -742,6 +821,515 @@ module neva_mac_tb;
         fail($sformatf("case %s: err_flag %b err_replay_count %0d, expected %0d and %0d", names[c], err_flag,
                        err_replay_count, case_info[2], case_info[3]));
     end
+  endtask
+
+  // PROTOCOL CASES
+  string case_name;
+
+  task automatic begin_case(string name);
+    case_name = name;
+    recorded.delete();
+    result_offered = 0;
+    rise_cycle = 0;
+    $display("case %s: starts at cycle %0d", name, cycle);
+  endtask
+
+  task automatic case_fail(string message);
+    fail($sformatf("case %s: %s", case_name, message));
+  endtask
+
+  task automatic wait_cycles_until_moved(int index, int limit);
+    int deadline;
+    deadline = cycle + limit;
+    while (!moved_cycle.exists(index) && cycle < deadline && !finished)
+      tick();
+  endtask
+
+  task automatic expect_source(int rule);
+    if (stream.rules.broken_rule != rule)
+      case_fail($sformatf("stream breaks source rule %0d (%s), the case needs %0d", stream.rules.broken_rule,
+                          stream.rules.broken_note, rule));
+    else if (rule != 0)
+      $display("case %s: source rule %0d broken as intended, %s", case_name, rule, stream.rules.broken_note);
+  endtask
+
+  task automatic expect_outputs(bit flag, int count);
+    if (err_flag !== flag || int'(err_replay_count) != count)
+      case_fail($sformatf("err_flag %b err_replay_count %0d, expected %b and %0d", err_flag, err_replay_count,
+                          flag, count));
+  endtask
+
+  task automatic check_block(int first, bit [7:0] status, int fault_tile, int fault_beat, bit fault_shows);
+    bit [279:0] beats[BLOCK_BEATS];
+    string problem;
+    if (recorded.size() < first + BLOCK_BEATS) begin
+      case_fail($sformatf("%0d result beats, at least %0d expected", recorded.size(), first + BLOCK_BEATS));
+      return;
+    end
+    for (int i = 0; i < BLOCK_BEATS; i++)
+      beats[i] = recorded[first + i];
+    problem = block_problem(beats, status, fault_tile, fault_beat, fault_shows);
+    if (problem != "")
+      case_fail($sformatf("block at result beat %0d: %s", first, problem));
+  endtask
+
+  task automatic expect_blocks(int blocks);
+    if (recorded.size() != blocks * BLOCK_BEATS)
+      case_fail($sformatf("%0d result beats, expected %0d", recorded.size(), blocks * BLOCK_BEATS));
+  endtask
+
+  // Result beat that carries unit (row, column) of every tile.
+  function automatic int beat_of(int row, int column);
+    return 4 * column + 3 - row;
+  endfunction
+
+  // Where the port got to after a hang that did not happen.
+  task automatic show_progress(string packet, int first, int cycles);
+    int deadline;
+    int furthest;
+    deadline = cycle + cycles;
+    while (cycle < deadline && stream.beats.size() > 0 && !finished)
+      tick();
+    furthest = first;
+    foreach (moved_cycle[i])
+      if (i > furthest)
+        furthest = i;
+    $display("case %s: by cycle %0d the port took %0d beats from the first beat of %s, last at cycle %0d, %0d left",
+             case_name, cycle, furthest - first + 1, packet, moved_cycle[furthest], stream.beats.size());
+    $display("case %s: result beat offered %b, %0d taken", case_name, result_offered, recorded.size());
+  endtask
+
+  // A documented hang: fill_ready must stay low at a beat of the packet, or at
+  // the beat right after it, with no result unless allowed. The beat after is
+  // part of the window because the header register and the staging registers
+  // take beats even while their bank is not free.
+  task automatic expect_hang(string packet, int first, int last, int cycles, bit results_allowed);
+    int deadline;
+    hang_first = first;
+    hang_last = last + 1;
+    hang_held = 0;
+    hang_passed = 0;
+    hang_watch = 1;
+    deadline = cycle + cycles + 4000;
+    while (hang_held < cycles && !hang_passed && cycle < deadline && !finished)
+      tick();
+    hang_watch = 0;
+    if (hang_held >= cycles && offered_index > last)
+      $display("case %s: fill_ready low for %0d cycles at cycle %0d with the beat after %s offered", case_name,
+               hang_held, cycle, packet);
+    else if (hang_held >= cycles)
+      $display("case %s: fill_ready low for %0d cycles at cycle %0d with beat %0d of %s offered", case_name,
+               hang_held, cycle, offered_index - first, packet);
+    else if (hang_passed) begin
+      case_fail($sformatf("%s and the beat after it passed the port at cycle %0d, the documented hang did not happen",
+                          packet, cycle));
+      show_progress(packet, first, cycles);
+    end
+    else
+      case_fail($sformatf("%s was not held for %0d cycles", packet, cycles));
+    if (hang_held >= cycles && result_offered && !results_allowed)
+      case_fail("a result beat was offered");
+  endtask
+
+  // Reset at the minimum length, then one beat in the first cycle the port can take it.
+  task automatic recover();
+    hold_index = -1;
+    apply_reset(4);
+    stream.put_config(1, 0, 0);
+    while (stream.beats.size() > 0 && !finished)
+      tick();
+    tick();
+    check_first_access();
+  endtask
+
+  task automatic case_kept_status();
+    begin_case("status of a kept flag in a one-block job");
+    stream.put_config(0, 1, 1);
+    stream.put_fault(fault_at(1, 5, 2, 1, 11, 40, 1, 0));
+    stream.put_job(1, 3);
+    for (int k = 0; k < 3; k++)
+      stream.put_pass(k);
+    expect_source(0);
+    wait_idle();
+    expect_blocks(1);
+    check_block(0, 8'b0010_0000, 5, beat_of(2, 1), 1);
+    expect_outputs(1, 0);
+  endtask
+
+  task automatic case_rule5_kept();
+    begin_case("JOB headers within rule 5");
+    stream.put_job(1, 1);
+    stream.put_job(1, 1);
+    stream.put_pass(0);
+    stream.put_job(1, 1);
+    stream.put_pass(0);
+    stream.put_pass(0);
+    expect_source(0);
+    wait_idle();
+    expect_blocks(3);
+    for (int b = 0; b < 3; b++)
+      check_block(BLOCK_BEATS * b, 0, -1, -1, 0);
+    expect_outputs(1, 0);
+  endtask
+
+  task automatic case_rule5_broken();
+    int third;
+    begin_case("JOB headers against rule 5");
+    stream.put_job(1, 1);
+    stream.put_job(1, 1);
+    third = stream.position();
+    stream.put_job(1, 1);
+    for (int j = 0; j < 3; j++)
+      stream.put_pass(0);
+    expect_source(5);
+    expect_hang("JOB 2", third, third, 2000, 0);
+    recover();
+  endtask
+
+  task automatic case_rule3_weight_kept();
+    begin_case("weight chunk k+2 within rule 3");
+    stream.put_config(1, 1, 1);
+    stream.put_fault(fault_at(1, 2, 0, 3, 5, 100, 0, 1));
+    stream.put_job(2, 3);
+    stream.put_weights(0);
+    stream.put_weights(1);
+    stream.put_acts(0);
+    stream.put_acts(0);
+    stream.put_weights(2);
+    for (int k = 1; k < 3; k++)
+      for (int b = 0; b < 2; b++)
+        stream.put_acts(k);
+    expect_source(0);
+    wait_idle();
+    expect_blocks(2);
+    for (int b = 0; b < 2; b++)
+      check_block(BLOCK_BEATS * b, 0, -1, -1, 0);
+    expect_outputs(0, 1);
+  endtask
+
+  // The fault sits on block 0, so that its run shows at the ports as one replay.
+  task automatic case_rule3_weight_broken();
+    int third;
+    begin_case("weight chunk k+2 against rule 3");
+    stream.put_config(1, 1, 1);
+    stream.put_fault(fault_at(1, 2, 0, 3, 5, 100, 0, 0));
+    stream.put_job(2, 3);
+    stream.put_weights(0);
+    stream.put_weights(1);
+    stream.put_acts(0);
+    third = stream.position();
+    stream.put_weights(2);
+    stream.put_acts(0);
+    for (int k = 1; k < 3; k++)
+      for (int b = 0; b < 2; b++)
+        stream.put_acts(k);
+    expect_source(3);
+    expect_hang("weight chunk 2", third, third + 16 * 9 - 1, 2000, 0);
+    if (err_replay_count !== 16'd1)
+      case_fail($sformatf("err_replay_count %0d, block 0 should have run and replayed once", err_replay_count));
+    recover();
+  endtask
+
+  task automatic case_rule3_act_broken();
+    int third;
+    begin_case("activation chunk i+2 against rule 3");
+    stream.put_job(1, 3);
+    stream.put_acts(0);
+    stream.put_acts(1);
+    third = stream.position();
+    stream.put_acts(2);
+    for (int k = 0; k < 3; k++)
+      stream.put_weights(k);
+    expect_source(3);
+    expect_hang("activation chunk 2", third, third + 16 * 2 - 1, 2000, 0);
+    recover();
+  endtask
+
+  // One run of the late-activation job. A(0, 1) is completed by its last beat,
+  // which is held until the given number of cycles after block 0's banks are
+  // complete, or until the replay shows when the delay is negative.
+  task automatic late_run(int delay, output int complete, output int replay, output int late);
+    int pass_end;
+    int late_beat;
+    begin_case($sformatf("late activations and a flag, delay %0d", delay));
+    stream.put_config(1, 1, 1);
+    stream.put_fault(fault_at(1, 6, 1, 2, 17, 200, 0, 0));
+    stream.put_job(2, 2);
+    stream.put_pass(0);
+    pass_end = stream.position() - 1;
+    stream.put_acts(0);
+    late_beat = stream.position() - 1;
+    stream.put_weights(1);
+    stream.put_acts(1);
+    stream.put_acts(1);
+    expect_source(0);
+    hold_index = late_beat;
+    hold_until = 32'h7fffffff;
+
+    wait_cycles_until_moved(pass_end, 2000);
+    complete = moved_cycle.exists(pass_end) ? moved_cycle[pass_end] : cycle;
+    if (delay >= 0) begin
+      hold_until = complete + delay;
+    end else begin
+      while (rise_cycle == 0 && cycle < complete + 2000 && !finished)
+        tick();
+      hold_until = cycle;
+    end
+    wait_idle();
+    hold_index = -1;
+
+    replay = rise_cycle;
+    late = moved_cycle.exists(late_beat) ? moved_cycle[late_beat] : 0;
+    if (replay == 0)
+      case_fail("no replay seen");
+    expect_blocks(2);
+    for (int b = 0; b < 2; b++)
+      check_block(BLOCK_BEATS * b, 0, -1, -1, 0);
+    expect_outputs(0, 1);
+  endtask
+
+  // The first run holds A(0, 1) past the replay and gives the time from complete
+  // banks to the replay. Block 0's last step is taken as 22 cycles before the
+  // replay (16 drain cycles and the 6-cycle window), and the later runs complete
+  // A(0, 1) around it.
+  task automatic case_late_acts();
+    int complete;
+    int replay;
+    int late;
+    int span;
+    int offsets[5] = '{-2, 1, 4, 8, 12};
+    late_run(-1, complete, replay, late);
+    span = replay - complete;
+    $display("case %s: replay %0d cycles after block 0's banks were complete", case_name, span);
+    foreach (offsets[n]) begin
+      late_run(span - 22 + offsets[n], complete, replay, late);
+      $display("case %s: A(0, 1) complete %0d cycles after the estimated last step, replay %0d cycles after it",
+               case_name, late - (complete + span - 22), replay - late);
+    end
+  endtask
+
+  // Activation chunk 5 goes to the bank of the flagged block-chunk 3, so it
+  // cannot be complete before the 256 steps of the rerun.
+  task automatic case_rerun_fill_waits();
+    int pass_first;
+    int pass_last;
+    int chunk5_last;
+    begin_case("rerun while the decoder waits");
+    stream.put_config(1, 1, 1);
+    stream.put_fault(fault_at(1, 1, 3, 0, 2, 15, 0, 3));
+    stream.put_job(4, 2);
+    stream.put_pass(0);
+    for (int b = 1; b < 4; b++)
+      stream.put_acts(0);
+    stream.put_weights(1);
+    pass_first = stream.position();
+    stream.put_acts(1);
+    stream.put_acts(1);
+    chunk5_last = stream.position() - 1;
+    stream.put_acts(1);
+    stream.put_acts(1);
+    pass_last = stream.position() - 1;
+    expect_source(0);
+    wait_idle();
+
+    if (rise_cycle == 0) begin
+      case_fail("no replay seen");
+    end else begin
+      if (!(rise_offered >= pass_first && rise_offered <= pass_last))
+        case_fail($sformatf("at the replay the port offered beat %0d, no ACT packet of pass 1", rise_offered));
+      if (moved_cycle[chunk5_last] - rise_cycle < 256)
+        case_fail($sformatf("activation chunk 5 complete %0d cycles after the replay, before the rerun could close",
+                            moved_cycle[chunk5_last] - rise_cycle));
+      $display("case %s: beat %0d of pass 1's ACT packets offered at the replay", case_name,
+               rise_offered - pass_first);
+      $display("case %s: activation chunk 5 complete %0d cycles after the replay", case_name,
+               moved_cycle[chunk5_last] - rise_cycle);
+    end
+    expect_blocks(4);
+    for (int b = 0; b < 4; b++)
+      check_block(BLOCK_BEATS * b, 0, -1, -1, 0);
+    expect_outputs(0, 1);
+  endtask
+
+  task automatic case_last_chunk_flag();
+    int second;
+    int first_offer;
+    begin_case("flag on a last chunk");
+    stream.put_config(1, 1, 1);
+    stream.put_fault(fault_at(1, 4, 2, 2, 8, 77, 1, 1));
+    for (int j = 0; j < 2; j++) begin
+      if (j == 1)
+        second = stream.position();
+      stream.put_job(2, 2);
+      stream.put_pass(0);
+      stream.put_acts(0);
+      stream.put_pass(1);
+      stream.put_acts(1);
+    end
+    expect_source(0);
+    res_mode = RES_LOW;
+    while (res_valid !== 1'b1 && !finished)
+      tick();
+    first_offer = cycle;
+    repeat (600) tick();
+    res_mode = RES_HIGH;
+    wait_idle();
+
+    if (rise_cycle == 0) begin
+      case_fail("no replay seen");
+    end else begin
+      if (!(rise_res_valid && !rise_res_ready))
+        case_fail($sformatf("at the replay the result port was not held (res_valid %b res_ready %b)",
+                            rise_res_valid, rise_res_ready));
+      if (rise_offered <= second)
+        case_fail($sformatf("at the replay the port offered beat %0d, not a packet of the second job",
+                            rise_offered));
+      $display("case %s: replay %0d cycles after the first result beat was offered", case_name,
+               rise_cycle - first_offer);
+    end
+    expect_blocks(4);
+    for (int b = 0; b < 4; b++)
+      check_block(BLOCK_BEATS * b, 0, -1, -1, 0);
+    expect_outputs(0, 1);
+  endtask
+
+  // The faulted step gets zero activations. Its product is then 0 in every
+  // chunk and the stuck error always +2^14, so the errors never cancel to a
+  // multiple of 63 and every chunk flags. With random products they can.
+  task automatic case_stuck(bit [1:0] limit, bit clear_flag, int replays);
+    begin_case($sformatf("stuck fault at limit %0d", limit));
+    stream.put_config(limit, clear_flag, 1);
+    stream.put_fault(fault_at(3, 3, 0, 1, 14, 222, 0, 0));
+    stream.put_job(1, 32);
+    stream.quiet_step = 222;
+    for (int k = 0; k < 32; k++)
+      stream.put_pass(k);
+    stream.quiet_step = -1;
+    stream.put_job(1, 1);
+    stream.put_pass(0);
+    expect_source(0);
+    wait_idle();
+    expect_blocks(2);
+    check_block(0, 8'b0000_1000, 3, beat_of(0, 1), 1);
+    check_block(BLOCK_BEATS, 0, -1, -1, 0);
+    expect_outputs(1, replays);
+  endtask
+
+  // One unsent result and a one-block job use at most four of the eight slots,
+  // so the whole second job must pass the port with res_ready low. With the
+  // fault, chunk 1 reruns from the psums of chunk 0 while the result waits.
+  task automatic case_slots_free(bit with_fault);
+    int chunk_end[6];
+    int reached;
+    begin_case(with_fault ? "result slots held by the receiver, one-block job, flag on chunk 1" :
+               "result slots held by the receiver, one-block job");
+    res_mode = RES_LOW;
+    stream.put_config(1, 1, 1);
+    stream.put_job(1, 1);
+    stream.put_pass(0);
+    if (with_fault)
+      stream.put_fault(fault_at(1, 0, 1, 2, 9, 33, 1, 0));
+    stream.put_job(1, 6);
+    for (int k = 0; k < 6; k++) begin
+      stream.put_pass(k);
+      chunk_end[k] = stream.position() - 1;
+    end
+    expect_source(0);
+
+    wait_cycles_until_moved(chunk_end[5], 6000);
+    reached = 6;
+    for (int k = 5; k >= 0; k--)
+      if (!moved_cycle.exists(chunk_end[k]))
+        reached = k;
+    if (reached < 6)
+      case_fail($sformatf("the fill port stopped in chunk %0d of the second job with res_ready low", reached));
+    else
+      $display("case %s: second job's data taken by cycle %0d with res_ready low", case_name,
+               moved_cycle[chunk_end[5]]);
+    if (!result_offered)
+      case_fail("no result beat offered");
+    else if (offer_cycle >= moved_cycle[chunk_end[5]])
+      case_fail("the first job's result was not offered while the second job ran");
+
+    res_mode = RES_HIGH;
+    wait_idle();
+    expect_blocks(2);
+    for (int b = 0; b < 2; b++)
+      check_block(BLOCK_BEATS * b, 0, -1, -1, 0);
+    expect_outputs(0, with_fault ? 1 : 0);
+  endtask
+
+  // The four unsent results of the first job and the four new slots of the
+  // second job's pass 0 take the whole pool, so block-chunk (1, 0) cannot start.
+  // Activation chunk (1, 2) needs the bank of (1, 0), and the port must stop in
+  // it. With the fault, block 3 of pass 0 reruns while every slot is taken.
+  task automatic case_slots_full(bit with_fault);
+    int held_first;
+    int held_last;
+    int before_last;
+    begin_case(with_fault ? "result slots held by the receiver, four-block jobs, flag on block 3" :
+               "result slots held by the receiver, four-block jobs");
+    res_mode = RES_LOW;
+    stream.put_config(1, 1, 1);
+    stream.put_job(4, 1);
+    stream.put_pass(0);
+    for (int b = 1; b < 4; b++)
+      stream.put_acts(0);
+    if (with_fault)
+      stream.put_fault(fault_at(1, 6, 2, 1, 12, 140, 0, 3));
+    stream.put_job(4, 3);
+    stream.put_pass(0);
+    for (int b = 1; b < 4; b++)
+      stream.put_acts(0);
+    stream.put_pass(1);
+    stream.put_acts(1);
+    before_last = stream.position() - 1;
+    held_first = stream.position();
+    stream.put_acts(1);
+    held_last = stream.position() - 1;
+    stream.put_acts(1);
+    stream.put_pass(2);
+    for (int b = 1; b < 4; b++)
+      stream.put_acts(2);
+    expect_source(0);
+
+    wait_cycles_until_moved(before_last, 8000);
+    if (!moved_cycle.exists(before_last)) begin
+      case_fail("the fill port stopped before activation chunk (1, 1) of the second job was complete");
+    end else begin
+      expect_hang("activation chunk (1, 2) of the second job", held_first, held_last, 2000, 1);
+      if (recorded.size() != 0)
+        case_fail($sformatf("%0d result beats taken with res_ready low", recorded.size()));
+      expect_outputs(0, with_fault ? 1 : 0);
+    end
+
+    res_mode = RES_HIGH;
+    wait_idle();
+    expect_blocks(8);
+    for (int b = 0; b < 8; b++)
+      check_block(BLOCK_BEATS * b, 0, -1, -1, 0);
+    expect_outputs(0, with_fault ? 1 : 0);
+  endtask
+
+  task automatic test_protocol();
+    traffic(100, 0, RES_HIGH, 100, 50);
+    record_moves = 1;
+    start_reset();
+    case_kept_status();
+    case_rule5_kept();
+    case_rule5_broken();
+    case_rule3_weight_kept();
+    case_rule3_weight_broken();
+    case_rule3_act_broken();
+    case_late_acts();
+    case_rerun_fill_waits();
+    case_last_chunk_flag();
+    case_stuck(0, 1, 0);
+    case_stuck(3, 0, 96);
+    case_slots_free(0);
+    case_slots_free(1);
+    case_slots_full(0);
+    case_slots_full(1);
   endtask
 
   // MAIN
@@ -771,6 +1359,25 @@ module neva_mac_tb;
     result_beats = 0;
     mismatch_shown = 0;
     case_active = 0;
+    gap_open = 0;
+    result_gap = 0;
+    gap_max = 0;
+    record_moves = 0;
+    result_offered = 0;
+    offer_cycle = 0;
+    rise_cycle = 0;
+    rise_offered = -1;
+    rise_fill_held = 0;
+    rise_res_ready = 0;
+    rise_res_valid = 0;
+    hang_watch = 0;
+    hang_first = 0;
+    hang_last = 0;
+    hang_held = 0;
+    hang_passed = 0;
+    offered_index = -1;
+    hold_index = -1;
+    hold_until = 0;
     fill_taken = 0;
     flush_fill = 0;
     junk_inputs = 0;
@@ -847,6 +1454,10 @@ module neva_mac_tb;
       "cases": begin
         max_cycles = 10000;
         test_cases();
+      end
+      "protocol": begin
+        max_cycles = 120000;
+        test_protocol();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

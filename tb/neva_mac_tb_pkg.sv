@@ -417,20 +417,170 @@ package neva_mac_tb_pkg;
     endfunction
   endclass
 
+  // RESULT CHECKS
+  // First problem of one block of result beats, by status and residue, or an
+  // empty string. The field of the fault (tile, beat) may hold any value, and
+  // must show the fault when asked. Verilator inlines every call of a task with
+  // its loops unrolled, so this stays out of line.
+  function automatic string block_problem(bit [279:0] beats[BLOCK_BEATS], bit [7:0] status, int fault_tile,
+                                          int fault_beat, bit fault_shows);
+    /*verilator no_inline_task*/
+    for (int i = 0; i < BLOCK_BEATS; i++) begin
+      if (beats[i][279:272] != status)
+        return $sformatf("beat %0d status %b, expected %b", i, beats[i][279:272], status);
+      for (int t = 0; t < TILES; t++) begin
+        bit residue_zero;
+        residue_zero = signed34(beats[i][34*t +: 34]) % 63 == 0;
+        if (t == fault_tile && i == fault_beat) begin
+          if (fault_shows && residue_zero)
+            return $sformatf("beat %0d tile %0d is a multiple of 63, the fault is not in it", i, t);
+        end else if (!residue_zero) begin
+          return $sformatf("beat %0d tile %0d psum %0d is not a multiple of 63", i, t,
+                           signed34(beats[i][34*t +: 34]));
+        end
+      end
+    end
+    return "";
+  endfunction
+
+  // SOURCE RULES
+  // Follows a fill stream as the source sends it and keeps the first break of
+  // source rules 1, 3 and 5. Rule 2 has no address to check, and rule 4 only
+  // costs throughput.
+  class source_rules;
+    int pass_blocks[$];
+    int pass_last_act[$];
+    int act_pass[$];
+    int job_last_pass[$];
+    int job_last_act[$];
+    int weight_beats;
+    int act_packets;
+    int payload_left;
+    int broken_rule;
+    string broken_note;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      pass_blocks.delete();
+      pass_last_act.delete();
+      act_pass.delete();
+      job_last_pass.delete();
+      job_last_act.delete();
+      weight_beats = 0;
+      act_packets = 0;
+      payload_left = 0;
+      broken_rule = 0;
+      broken_note = "";
+    endfunction
+
+    function void breaks(int rule, string note);
+      if (broken_rule != 0)
+        return;
+      broken_rule = rule;
+      broken_note = note;
+    endfunction
+
+    function void feed(bit [511:0] beat);
+      int kind;
+      if (payload_left > 0) begin
+        payload_left--;
+        return;
+      end
+      kind = int'(beat[3:0]);
+
+      if (kind == TYPE_JOB) begin
+        int job;
+        int blocks;
+        int chunks;
+        job = job_last_pass.size();
+        if (job >= 2 && (weight_beats < 128 * (job_last_pass[job - 2] + 1)
+                         || act_packets < 16 * (job_last_act[job - 2] + 1)))
+          breaks(5, $sformatf("JOB header of job %0d ahead of the last data of job %0d", job, job - 2));
+        blocks = int'(beat[9:8]) + 1;
+        chunks = int'(beat[20:16]) + 1;
+        for (int k = 0; k < chunks; k++) begin
+          for (int b = 0; b < blocks; b++)
+            act_pass.push_back(pass_blocks.size());
+          pass_blocks.push_back(blocks);
+          pass_last_act.push_back(act_pass.size() - 1);
+        end
+        job_last_pass.push_back(pass_blocks.size() - 1);
+        job_last_act.push_back(act_pass.size() - 1);
+      end
+
+      if (kind == TYPE_WEIGHT) begin
+        int chunk;
+        int length;
+        chunk = weight_beats / 128;
+        length = int'(beat[6:4]) + 1;
+        if (chunk >= pass_blocks.size())
+          breaks(1, $sformatf("WEIGHT packet of chunk %0d ahead of its JOB header", chunk));
+        else if (chunk >= 2 && act_packets < 16 * (pass_last_act[chunk - 2] + 1))
+          breaks(3, $sformatf("WEIGHT packet of chunk %0d ahead of the last ACT packet of pass %0d", chunk,
+                              chunk - 2));
+        weight_beats += length;
+        payload_left = length;
+      end
+
+      if (kind == TYPE_ACT) begin
+        int chunk;
+        chunk = act_packets / 16;
+        if (chunk >= act_pass.size())
+          breaks(1, $sformatf("ACT packet of activation chunk %0d ahead of its JOB header", chunk));
+        else if (chunk >= 2 && weight_beats < 128 * (act_pass[chunk - 2] + 1))
+          breaks(3, $sformatf("ACT packet of activation chunk %0d ahead of the last WEIGHT packet of pass %0d",
+                              chunk, act_pass[chunk - 2]));
+        act_packets++;
+        payload_left = 1;
+      end
+    endfunction
+  endclass
+
   // STREAM BUILDER
   class stream_builder;
     random_source random;
+    source_rules rules;
     job_spec_t jobs[$];
     bit [511:0] beats[$];
+    int consumed;                     // beats taken or flushed, so beats[0] is beat number consumed
+    int quiet_step;                   // step whose activations put_act_packet sets to 0, -1 for none
     bit header_noise;
     int garbage_rate;
     bit order_broken;
 
     function new(bit [63:0] seed);
       random = new(seed);
+      rules = new();
+      consumed = 0;
+      quiet_step = -1;
       header_noise = 0;
       garbage_rate = 0;
       order_broken = 0;
+    endfunction
+
+    // stream position of the next beat put
+    function int position();
+      return consumed + beats.size();
+    endfunction
+
+    function void put(bit [511:0] beat);
+      beats.push_back(beat);
+      rules.feed(beat);
+    endfunction
+
+    function void take();
+      void'(beats.pop_front());
+      consumed++;
+    endfunction
+
+    // A reset starts a new stream.
+    function void flush();
+      consumed += beats.size();
+      beats.delete();
+      rules.reset();
     endfunction
 
     function void add_job(int blocks, int chunks, int pattern);
@@ -620,7 +770,7 @@ package neva_mac_tb_pkg;
       end
 
       if (with_config)
-        beats.push_back(config_header(limit, clear_flag, clear_count));
+        put(config_header(limit, clear_flag, clear_count));
 
       // merge
       act_index = 0;
@@ -665,23 +815,23 @@ package neva_mac_tb_pkg;
         job = pick_act ? job_of_act[act_chunk_of[act_index]] : job_of_pass[weight_packet_chunk[weight_index]];
         while (announced <= job) begin
           if (jobs[announced].send_fault)
-            beats.push_back(fault_header(jobs[announced].fault));
-          beats.push_back(job_header(int'(jobs[announced].blocks), int'(jobs[announced].chunks)));
+            put(fault_header(jobs[announced].fault));
+          put(job_header(int'(jobs[announced].blocks), int'(jobs[announced].chunks)));
           announced++;
         end
 
         if (pick_act) begin
-          beats.push_back(header(TYPE_ACT, 1));
-          beats.push_back(act_payload[act_index]);
+          put(header(TYPE_ACT, 1));
+          put(act_payload[act_index]);
           act_index++;
           if (act_index == act_payload.size() || act_chunk_of[act_index] != act_chunk_of[act_index - 1])
             acts_done = act_chunk_of[act_index - 1] + 1;
         end else begin
           int length;
           length = weight_packet_length[weight_index];
-          beats.push_back(header(TYPE_WEIGHT, length));
+          put(header(TYPE_WEIGHT, length));
           for (int m = 0; m < length; m++)
-            beats.push_back(weight_payload[payload_index + m]);
+            put(weight_payload[payload_index + m]);
           payload_index += length;
           weight_index++;
           if (weight_index == weight_packet_chunk.size()
@@ -691,9 +841,55 @@ package neva_mac_tb_pkg;
         last_was_act = pick_act;
 
         if (garbage_rate > 0 && random.below(100) < garbage_rate)
-          beats.push_back(garbage_header());
+          put(garbage_header());
       end
       jobs.delete();
+    endfunction
+
+    // DIRECTED PACKETS
+    function void put_config(bit [1:0] limit, bit clear_flag, bit clear_count);
+      put(config_header(limit, clear_flag, clear_count));
+    endfunction
+
+    function void put_fault(fault_t fault);
+      put(fault_header(fault));
+    endfunction
+
+    function void put_job(int blocks, int chunks);
+      put(job_header(blocks, chunks));
+    endfunction
+
+    function void put_act_packet(int chunk, int beat_number);
+      bit [511:0] beat;
+      beat = act_beat(DATA_RANDOM, chunk, beat_number);
+      if (quiet_step >= 0 && quiet_step / 16 == beat_number)
+        beat[32 * (quiet_step % 16) +: 32] = 0;
+      put(header(TYPE_ACT, 1));
+      put(beat);
+    endfunction
+
+    function void put_weight_packet(int chunk, int first_beat, int length);
+      put(header(TYPE_WEIGHT, length));
+      for (int m = 0; m < length; m++)
+        put(weight_beat(DATA_RANDOM, chunk, first_beat + m));
+    endfunction
+
+    function void put_acts(int chunk);
+      for (int m = 0; m < 16; m++)
+        put_act_packet(chunk, m);
+    endfunction
+
+    function void put_weights(int chunk);
+      for (int m = 0; m < 16; m++)
+        put_weight_packet(chunk, 8 * m, 8);
+    endfunction
+
+    // one ACT packet for each 8 weight beats, as source rule 4 asks
+    function void put_pass(int chunk);
+      for (int m = 0; m < 16; m++) begin
+        put_act_packet(chunk, m);
+        put_weight_packet(chunk, 8 * m, 8);
+      end
     endfunction
   endclass
 

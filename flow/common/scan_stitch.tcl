@@ -1,4 +1,4 @@
-# POST_GLOBAL_PLACE_TCL: stitches every SDFH of this level by location into one chain per bit of $::env(SCAN_IN_PORT) (default scan_in), ending on the same bit of $::env(SCAN_OUT_PORT) (default scan_out), and writes the order to $RESULTS_DIR/scan_chains.tsv.
+# POST_GLOBAL_PLACE_TCL: stitches every SDFH of this level by location into one chain per bit of $::env(SCAN_IN_PORT) (default scan_in), ending on the same bit of $::env(SCAN_OUT_PORT) (default scan_out), with a $::env(SCAN_BUFFER_CELL) at each end, and writes the order to $RESULTS_DIR/scan_chains.tsv.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_rows 8                     ;# rows in one serpentine pass
@@ -10,6 +10,32 @@ if {[info exists ::env(SCAN_IN_PORT)]} {
 }
 if {[info exists ::env(SCAN_OUT_PORT)]} {
   set out_name $::env(SCAN_OUT_PORT)
+}
+
+# PORT BUFFERS
+# MIN_BUF_CELL_AND_PORTS is gone by this stage, so the level names its cell in SCAN_BUFFER_CELL.
+set buffer_master [[ord::get_db] findMaster $::env(SCAN_BUFFER_CELL)]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 954 "No cell $::env(SCAN_BUFFER_CELL)."
+}
+foreach mterm [$buffer_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  if {[$mterm getIoType] eq "INPUT"} {
+    set buffer_in [$mterm getName]
+  } else {
+    set buffer_out [$mterm getName]
+  }
+}
+
+proc place_port_buffer {block master name port} {
+  set inst [odb::dbInst_create $block $master $name]
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
 # PORTS
@@ -57,17 +83,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # CHAIN HEAD
   # An input buffer from buffer_ports sits between the port and the chain when there is one.
-  set head_net [[$block findBTerm "$in_name\[$chain\]"] getNet]
+  # buffer_ports skips the unloaded scan inputs, so the chain gets its own buffer otherwise.
+  set in_port [$block findBTerm "$in_name\[$chain\]"]
+  set head_net [$in_port getNet]
+  set head_buffer ""
   foreach load [$head_net getITerms] {
-    set master [[$load getInst] getMaster]
-    if {[string match BUF* [$master getName]] && [$load isInputSignal]} {
-      foreach pin [[$load getInst] getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-          set head_net [$pin getNet]
-        }
-      }
+    if {[string match BUF* [[[$load getInst] getMaster] getName]] && [$load isInputSignal]} {
+      set head_buffer [$load getInst]
     }
   }
+  if {$head_buffer eq ""} {
+    set head_buffer [place_port_buffer $block $buffer_master "${in_name}_buffer$chain" $in_port]
+    [$head_buffer findITerm $buffer_in] connect $head_net
+    [$head_buffer findITerm $buffer_out] connect [odb::dbNet_create $block "${in_name}_chain$chain"]
+  }
+  set head_net [[$head_buffer findITerm $buffer_out] getNet]
 
   # LINKS
   set previous $head_net
@@ -82,27 +112,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # CHAIN TAIL
-  # The RTL ties scan_out low. Its tie, directly or through an output buffer, gives way to the last flop.
+  # The RTL ties scan_out low, and the tie drives the port directly once the placer has removed
+  # synthesis buffers. The tie gives way to a port buffer, which the last flop then drives.
   set out_port [$block findBTerm "$out_name\[$chain\]"]
   set out_net [$out_port getNet]
   set driver [$out_net getFirstOutput]
-  set tail_pin ""
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    foreach pin [[$driver getInst] getITerms] {
-      if {[$pin isInputSignal]} {
-        set tail_pin $pin
+    set tail_buffer [$driver getInst]
+  } else {
+    if {$driver ne "NULL"} {
+      set tie [$driver getInst]
+      $driver disconnect
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
       }
     }
+    set tail_buffer [place_port_buffer $block $buffer_master "${out_name}_buffer$chain" $out_port]
+    [$tail_buffer findITerm $buffer_out] connect $out_net
   }
-  if {$tail_pin ne ""} {
-    set tie_net [$tail_pin getNet]
-    $tail_pin disconnect
-    $tail_pin connect $previous
-  } else {
-    set tie_net $out_net
-    $out_port disconnect
-    $out_port connect $previous
-  }
+  set tail_pin [$tail_buffer findITerm $buffer_in]
+  set tie_net [$tail_pin getNet]
+  $tail_pin disconnect
+  $tail_pin connect $previous
   if {$tie_net ne "NULL" && $tie_net ne $previous} {
     set tie_driver [$tie_net getFirstOutput]
     if {[llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] <= 1} {

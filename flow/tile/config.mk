@@ -19,6 +19,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
@@ -47,11 +48,17 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.70
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/slice_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/post_global_place.tcl
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/pre_detail_place.tcl
 
 # CLOCK TREE AND REPAIR
-# The hold margin covers the 4 to 6 ps that flat timing of the chip finds inside a tile.
-export HOLD_SLACK_MARGIN = 10
+# One buffer size keeps the balancer's delay steps alike. BUFx24, which the tree builder picks by
+# itself, gave 270 ps of insertion where BUFx12 gives 240.
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Hold is repaired to 15 ps. Flat timing of the chip finds 4 to 6 ps less inside a tile, and
+# extraction after detailed routing took another 3 ps off the global-route figure.
+export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
 

@@ -1,4 +1,4 @@
-TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
 
 export DESIGN_NAME = neva_mac
@@ -18,10 +18,11 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'im
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = mac_tile
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
+# The flow drops SDC_FILE after synthesis, so the tree hook finds the SDC as TOP_SDC_FILE.
 export SDC_FILE = $(PROJECT_ROOT)/constraints/neva_mac_flow.sdc
 export TOP_SDC_FILE = $(SDC_FILE)
-export COMMON_FLOW = $(PROJECT_ROOT)/flow/common
 export TOP_CONSTRAINTS = $(PROJECT_ROOT)/constraints
+export COMMON_FLOW = $(PROJECT_ROOT)/flow/common
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -46,11 +47,13 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+# The die is sized in die_area.tcl. Placed cell area came out 1.32 times the synthesized
+# area on the first full placement (scan swap, port buffers, repair).
 export TOP_UTILIZATION = 53
 export TOP_AREA_GROWTH = 1.30
-# The row channel is 32 rows: three rows of pass-through flops under their bits, with room
-# for their clock gate tree, hold buffers and taps. Column channels give the outer tiles'
-# pins their access and a place for repeaters.
+# The row channel is 32 rows: the pass-through flops under their bits, their port buffers,
+# clock gate tree, hold buffers and taps. Column channels give the outer tiles' pins their
+# access and a place for repeaters. The port strip holds the west ports' output buffers.
 export TOP_ROW_CHANNEL = 8.64
 export TOP_COLUMN_CHANNEL = 6.48
 export TOP_PORT_STRIP = 2.16
@@ -60,12 +63,16 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
-export TOP_FLOW_DIR = $(TOP_FLOW)
 export PLACE_DENSITY = 0.55
+# Repair puts repeaters on long nets where the wire runs over a tile, which has no rows. The
+# legalizer may move them up to half a tile width to reach a channel or the spine.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 30}
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
+# BUFx24 leaves did not fit the column channels beside the fill registers (DPL-0036).
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

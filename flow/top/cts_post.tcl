@@ -3,7 +3,7 @@
 # as the leaf buffer nearest to it, so that it is clocked level with the registers around it.
 set block [ord::get_db_block]
 
-proc pin_centre {iterm} {
+proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -46,7 +46,7 @@ dict for {inst_name pin_names} $by_macro {
   foreach pin_name $pin_names {
     lappend iterms [$macro findITerm $pin_name]
   }
-  lassign [pin_centre [lindex $iterms 0]] x y
+  lassign [iterm_centre [lindex $iterms 0]] x y
 
   set nearest ""
   set best 0

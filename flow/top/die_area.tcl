@@ -1,10 +1,8 @@
-# DIE FROM TILE SIZE
-# The die height is two tile rows and the row channel, TOP_ROW_CHANNEL at least. The width follows from the top's
-# utilization target, counted as its own cells and SRAMs over the die less the tile outlines:
-#   height = 2 * tile_height + row_channel
-#   width  = (own_area / utilization + 8 * tile_area) / height
-# own_area is the synthesized area times area_growth, which covers the scan swap, port buffers
-# and repair buffers added between synthesis and detailed placement.
+# DIE SIZE
+# The height is two tile rows and the row channel. The width follows from the top's
+# utilization, its own cells and SRAMs over the die less the tile outlines:
+#   width = (own_area / utilization + 8 * tile_area) / height
+# Synthesized cell area is scaled by TOP_AREA_GROWTH for the scan swap, port buffers and repair.
 set row_channel $::env(TOP_ROW_CHANNEL)
 set column_channel $::env(TOP_COLUMN_CHANNEL)
 set area_growth $::env(TOP_AREA_GROWTH)
@@ -31,7 +29,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$tile_count != 8} {
-  utl::error FLW 901 "found $tile_count mac_tile instances, expected 8"
+  utl::error FLW 901 "Found $tile_count mac_tile instances, expected 8."
 }
 
 set own_area [expr {$cell_area * $area_growth + $sram_area}]

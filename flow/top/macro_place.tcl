@@ -1,9 +1,7 @@
 # TILE AND SRAM PLACEMENT
-# Tiles sit in two rows of four, west tiles R0 with pins east, east tiles MY with pins west.
-# The spine between them holds, west to east: psum macros, west weight stack, centre column
-# with the activation macros, east weight stack, east psum macros. Every SRAM pin edge faces
-# the logic it feeds: psum macros face their tiles, weight macros face the feed registers
-# beside the psum macros, activation macros face the fill decoder and coder.
+# The weight macros face outward, to their read and feed registers beside the psum macros,
+# rather than to the fill decoder in the centre: reads and writes are equally wide, but the
+# read data fans out to four tiles on each side.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] xMax]) / $units}]
@@ -82,22 +80,24 @@ foreach {index x y orient} [list \
 }
 
 # SPINE COLUMNS
-# The width left over from the macros goes to the logic columns. The pin faces of the psum
-# and weight macros get at least 4.32 um each; the centre column takes the rest, because it
-# holds the fill decoder, sequencer, result unit and coder.
+# Each logic column in front of a pin edge holds both keep-outs that meet there and at least
+# 1.08 um of rows: 1.08 (tile pins) + 1.62 (psum pins) + 1.08 beside the psum macros, and
+# 1.62 (weight pins) + 0.54 + 1.62 beside the weight stacks. The centre column takes the rest,
+# because it holds the fill decoder, sequencer, result unit and coder. The activation macros
+# stand against the east weight stack, so that their pins face the wide side of the centre.
+set psum_logic 3.78
+set weight_logic 3.78
 set spine [expr {$spine_east - $spine_west}]
-set spare [expr {$spine - 2 * $psum_width - 2 * $weight_width - $act_width}]
-set psum_logic [expr {max(4.32, 0.12 * $spare)}]
-set weight_logic [expr {max(4.32, 0.18 * $spare)}]
-if {$spare < 2 * ($psum_logic + $weight_logic)} {
-  utl::error FLW 932 [format "Spine of %.2f um leaves %.2f um for logic, too little." $spine $spare]
+set centre [expr {$spine - 2 * ($psum_logic + $psum_width + $weight_logic + $weight_width)}]
+if {$centre < $act_width + 1.08 + 1.62 + 0.54 + 1.08} {
+  utl::error FLW 932 [format "Spine of %.2f um leaves a centre column of %.2f um, too narrow." $spine $centre]
 }
 
 set psum_west [expr {$spine_west + $psum_logic}]
 set weight_west [expr {$psum_west + $psum_width + $weight_logic}]
 set psum_east [expr {$spine_east - $psum_logic - $psum_width}]
 set weight_east [expr {$psum_east - $weight_logic - $weight_width}]
-set act_x [expr {($die_width - $act_width) / 2}]
+set act_x [expr {$weight_east - 2 * 0.54 - $act_width}]
 
 # PSUM MACROS
 # Two per tile row on each side, centred on the row, the lower tile index above. The gap
@@ -122,5 +122,4 @@ place [dict get $weights 1 east] $weight_east [expr {$tile_height - $weight_heig
 place [dict get $acts 0] $act_x $upper_row R0
 place [dict get $acts 1] $act_x [expr {$tile_height - $act_height}] R0
 
-puts [format "Spine %.2f um: psum logic %.2f, weight logic %.2f, centre %.2f" \
-  $spine $psum_logic $weight_logic [expr {$weight_east - $weight_west - $weight_width}]]
+puts [format "Spine %.2f um: psum logic %.2f, weight logic %.2f, centre %.2f" $spine $psum_logic $weight_logic $centre]

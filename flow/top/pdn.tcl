@@ -24,7 +24,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # TILES
 # A tile brings its own rails and M5 straps, whose pins the mesh joins from M8.
 define_pdn_grid -macro -name tiles -cells mac_tile -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid tiles -layers {M5 M8}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.114 0.114}
 
 # SRAMS
 # fakeram supply pins are M4 bars across the macro. M5 straps over each macro reach them and

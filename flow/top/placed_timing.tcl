@@ -8,6 +8,7 @@ estimate_parasitics -placement
 # SUMMARY
 puts [format "setup WNS slow %.1f ps, TNS slow %.1f ps" [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
 puts [format "hold WNS slow %.1f ps, fast %.1f ps" [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+puts "violating endpoints: setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
 
 set cells 0
 set slvt 0

@@ -1,8 +1,9 @@
 # PORT BUFFERS
-# After global placement every port buffer is moved next to its pin: the west ports' buffers
-# into the port strip, the pass-through buffers beside their flop in the row channel. The
-# long wire then lies on the logic side of the buffer, where repair can add repeaters,
-# rather than between buffer and pin over a tile, where no row can take one.
+# After global placement the output buffers of the west ports move into the port strip
+# beside their pins, so that the long wire lies on the logic side of the buffer, where
+# repair can add repeaters, rather than between buffer and pin over a tile, where no row can
+# take one. Input buffers stay by their logic and the outside driver takes the wire. The
+# pass-through buffers go beside their flop, which already lies under its pins.
 set block [ord::get_db_block]
 set ::strip_middle [expr {round($::env(TOP_PORT_STRIP) * [$block getDbUnitsPerMicron] / 2)}]
 set ::strip_rows {}
@@ -19,11 +20,13 @@ foreach bterm [$block getBTerms] {
   lassign [pin_centre $bterm] pin_x pin_y
   if {[string match pt_* [$bterm getName]]} {
     place_in_rows $buffer $pin_x $::channel_rows
-  } else {
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
     set nearest [lsort -integer -index 0 [lmap row $::strip_rows {
       list [expr {abs([[$row getBBox] yMin] - $pin_y)}] $row
     }]]
     place_in_rows $buffer $::strip_middle [lmap entry [lrange $nearest 0 11] {lindex $entry 1}]
+  } else {
+    continue
   }
   incr moved
 }

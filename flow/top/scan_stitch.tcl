@@ -5,7 +5,6 @@
 # the eastern half those of tiles 4 to 7. Each half is cut into bands from north to south,
 # run as a serpentine, so that every segment has the same length.
 set block [ord::get_db_block]
-set chain_count 16
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set clock_net [[$block findBTerm clk] getNet]

@@ -27,6 +27,17 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + [to_dbu $east]}] [expr {[$box yMax] + [to_dbu $side_keepout]}]]
 }
 
+# EDGE ROWS
+# The rows along the south and north die edges go: their outer rail would lie on the edge,
+# where the grid drops its vias (PDN-0195) and leaves the rail floating.
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # ROW CUTTING
 # Each row is replaced by the pieces left between the keep-outs, on the site grid.
 set minimum_sites 4

@@ -1,0 +1,3 @@
+.PHONY: test
+test: ## CI: sign-off function checks, tile flow to global placement, top synthesis, early sign-off, own checks
+	bash scripts/ci.sh

@@ -1,0 +1,98 @@
+# Neva-MAC
+
+Neva-MAC is the AN-coded INT8 multiply-accumulate array of an ASIL-D
+inference accelerator's safety engine, on ASAP7 at 943 ps (1.06 GHz). The top
+codes every activation as 63·a, so every product and partial sum is a multiple
+of 63. Eight hardened tiles of 4 x 4 MAC units (`mac_tile`, placed as
+`u_tile0` to `u_tile7`) compute a 4 x 32 output block every 272 cycles, each
+tile column checks its drained psums mod 63, and the sequencer reruns a
+flagged chunk from its old psums. The top (`neva_mac`) holds 14 SRAM macros,
+the fill decoder, coder, sequencer, result unit and a 513-flop pass-through
+stage for the vector unit's return bus.
+
+<img src="runs/neva_mac_placed.png" width="480" alt="neva_mac placed: eight tiles around the SRAM spine">
+
+**Status: not signed off.** Both levels are built at full size. The tile is
+routed to GDS and its sign-off run passes timing, DRC, LVS and IR drop with
+the items in `signoff/pending` still open. The top is placed, not routed.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | tile routed: setup +8.3 ps (SS), hold +7.8 ps (FF) | `build/signoff/mac_tile_full`, runs/mac_tile_route.rst |
+| placed timing at the trial netlist | WNS >= -47 ps | tile +32.4 ps; top see runs/neva_mac_placement.rst | runs/mac_tile_placement.rst |
+| throughput | <= 272 cycles per block | 272 | bench `workload`, signoff `bench` |
+| tile cells (ROWS = 4) | about 22,000 | 22,289 after synthesis | runs/mac_tile_placement.rst |
+| tile utilization | 58% | 58.0% (scan netlist over core) | runs/mac_tile_placement.rst |
+| SLVT share | <= 28% of cells | tile 0.2%, top 3.1% (placed) | `make slvt-share` |
+| static IR drop, tile share | <= 0.8% | 0.34% | `build/signoff/mac_tile_full` |
+| sliced registers on slot | >= 95% | 99.8% (1,421 of 1,424) | `make tile-slice-report` |
+| tile DRC / LVS | clean | 0 violations / pass | `build/signoff/mac_tile_full` |
+| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | signoff `mutants` |
+| RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff `coverage` |
+
+Figures of the SRAM macros rest on their typical-only views and are
+estimates.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench, tile unit testbench, macro and clock-gate models |
+| `model/` | Python reference model, Murphi models of the fill and replay protocol |
+| `constraints/` | SDC per level and mode (`func`, `shift`) |
+| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
+| `scripts/` | project checks that sign-off does not make |
+| `signoff/` | sign-off configuration per level, locked limits, pending items |
+| `doc/` | specification, interface, tile boundary, protocol, integration notes, design review |
+| `runs/` | run table, run records and layout pictures |
+| `tests/` | directed cases from the reference model, bad inputs for the own checks |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off,
+OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD,
+Yosys (with `read_slang`), Verilator, Icarus Verilog and KLayout. `make model`
+also needs the Debian package `rumur`, which it installs when missing. Only
+`SIGNOFF PASS` from `signoff run` counts as signed off.
+
+## Test
+
+```
+make test
+```
+
+runs the CI set: `signoff run --only lock,design,bench,coverage,mutants` on
+the top, the tile flow from RTL through global placement with its constraint,
+supply and floorplan checks, the top's synthesis, `signoff run --early` on
+both levels, the tile unit testbench, the four-state reset simulation and the
+bad-input runs of the own checks. It ends with a line `N passed, N failed`.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make signoff` | rebuilds every level to GDS, runs sign-off on each and the own checks (hours) |
+| `make handoff` | copies GDS, LEF, netlists, Liberty, SPEF, SDC and the slicing report into `build/handoff` |
+| `make model` | runs the Murphi models (about 8 minutes, outside CI) |
+| `make tile-sim`, `make bench` | the tile unit testbench, and the top-level testbench outside sign-off |
+| `make flat-timing` | flat timing of both levels' sign-off netlists and parasitics |
+
+## Open items
+
+Every item that is not met stands in `signoff/pending` or `tb/pending` with
+its figure and reason. The larger ones:
+
+- The top is placed, not routed, so the top's full sign-off run, flat timing,
+  the top scan flush and `make signoff` do not complete yet.
+- The psum-slot pool and the job-queue timing of the sequencer RTL differ from
+  the Murphi models, which checked two fixed slots per block. The testbench
+  covers the RTL's behaviour, and the models are to be brought up to it.
+- The locked planned sizes (44,000 cells for the tile, 28,000 for the top)
+  are twice the requirements' estimates of 22,000 and 14,000. The size check
+  therefore allows more than the requirements intend. The synthesized counts
+  are reported against the requirements' estimates.
+- Top-level scan chains hold about 1,186 flops, over the plan's "about
+  1,100", because each of the 16 chains carries one 860-flop tile chain.
