@@ -49,7 +49,7 @@ top_early() {
   signoff run signoff/neva_mac.toml -j 4 -D tile_views=build/ci/tile_views --early build/top/ci/results/asap7/neva_mac/base/1_2_yosys.v --out build/signoff/neva_mac.early
 }
 
-SIGNOFF_FUNCTION_CHECKS=${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench}
+SIGNOFF_FUNCTION_CHECKS=${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
 # GROUPS
 ( step signoff_function signoff_function ) &

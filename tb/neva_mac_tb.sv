@@ -973,16 +973,16 @@ module neva_mac_tb;
   endtask
 
   task automatic case_rule5_broken();
-    int third;
+    int fourth;
     begin_case("JOB headers against rule 5");
-    stream.put_job(1, 1);
-    stream.put_job(1, 1);
-    third = stream.position();
-    stream.put_job(1, 1);
     for (int j = 0; j < 3; j++)
+      stream.put_job(1, 1);
+    fourth = stream.position();
+    stream.put_job(1, 1);
+    for (int j = 0; j < 4; j++)
       stream.put_pass(0);
     expect_source(5);
-    expect_hang("JOB 2", third, third, 2000, 0);
+    expect_hang("JOB 3", fourth, fourth, 2000, 0);
     recover();
   endtask
 
