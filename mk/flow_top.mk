@@ -56,9 +56,10 @@ top-picture: ## neva_mac: picture of the placed top in runs/
 	$(PYTHON_EXE) flow/top/picture.py $(TOP_WORK)/3_place.def runs/neva_mac_placed.png $(TOP_LEFS)
 
 # CI
-# A fresh run through global placement on the tile's current views, then the floorplan check.
-ci-top: ## neva_mac: CI flow from RTL through global placement, with the floorplan check
+# A fresh run through detailed placement on the tile's current views, then the floorplan
+# check. Global placement alone leaves cells in the keep-outs until legalization.
+ci-top: ## neva_mac: CI flow from RTL through detailed placement, with the floorplan check
 	rm -rf $(TOP_CI_WORK)
-	$(TOP_ORFS) WORK_HOME=$(TOP_CI_WORK) 3_3_place_gp
-	TOP_CHECK_ODB=$(TOP_CI_RESULTS)/3_3_place_gp.odb TOP_CHECK_CONFIG=$(CURDIR)/flow/top/config.mk \
+	$(TOP_ORFS) WORK_HOME=$(TOP_CI_WORK) place
+	TOP_CHECK_ODB=$(TOP_CI_RESULTS)/3_place.odb TOP_CHECK_CONFIG=$(CURDIR)/flow/top/config.mk \
 		$(TOP_OPENROAD) scripts/check_floorplan_top.tcl

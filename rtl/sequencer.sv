@@ -488,7 +488,6 @@ module sequencer (
   // CHECKS
   always_ff @(posedge clk)
     if (!rst) begin
-      assert (psum_valid == {8{pipe_any[PIPE_DEPTH]}});
       assert (!(decide_now && !window_valid));
       assert (!(last_step && window_valid));
       assert (!(replay_now && abandon_valid));

@@ -52,8 +52,8 @@ export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/pre_detail_place.tcl
 
 # CLOCK TREE AND REPAIR
-# One buffer size keeps the balancer's delay steps alike. BUFx24, which the tree builder picks by
-# itself, gave 270 ps of insertion where BUFx12 gives 240.
+# BUFx12 alone keeps the balancer's delay steps alike. With the M5 wire figure the tree has 240 ps
+# of insertion at SS, against 270 for the BUFx24 tree that the builder picks by itself.
 export PRE_CTS_TCL = $(TILE_FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Hold is repaired to 15 ps. Flat timing of the chip finds 4 to 6 ps less inside a tile, and

@@ -4,9 +4,8 @@
 set_wire_rc -clock -layer M5
 
 # CLOCK GATES TO THEIR SINKS
-# The placer leaves each clock gate near its enable logic. The drain gates sat 32 to 46 um below
-# the middle of their columns, and the gated subtrees then differed by a buffer level. Each gate
-# is moved to the centre of the registers it clocks before the tree is built.
+# The placer leaves each clock gate near its enable logic, up to 46 um from its registers. Each gate
+# is moved to the centre of the registers it clocks, so that the gated subtrees come out alike.
 set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {

@@ -1,0 +1,94 @@
+Runs
+====
+
+One line for each run that decided something. Timing is at SS (setup) and FF
+(hold) with 5% OCV and the specification's uncertainties. Overflow is global
+routing overflow, DRC the router's violations. Area is the die area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - tile trial synthesis, ROWS 4 and 3
+     - mac_tile
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,186 and less (cells 16,940 and 13,010, generic script)
+     - design review R8 in doc/design_review.rst
+   * - tile, ABC delay script
+     - mac_tile
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,980 cell area (38% SLVT), rejected
+     - mac_tile_placement.rst
+   * - tile, default script, LVT in synthesis
+     - mac_tile
+     - detailed placement
+     - +32.4
+     - 0
+     - -0.5 (before the tree)
+     - n/a
+     - n/a
+     - 5,263
+     - mac_tile_placement.rst
+   * - tile, routed, run 1, rebuilt tree
+     - mac_tile
+     - GDS, sign-off
+     - +8.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,263
+     - mac_tile_route.rst
+   * - tile, routed, run 2, scan port buffers
+     - mac_tile
+     - GDS, sign-off
+     - +11.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 5,263
+     - mac_tile_route.rst
+   * - tile, routed, run 3, hold margin 15 ps
+     - mac_tile
+     - GDS, sign-off
+     - +15.3
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 5,263
+     - mac_tile_route.rst
+   * - top, first placement
+     - neva_mac
+     - detailed placement
+     - see record
+     - see record
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - neva_mac_placement.rst
+
+The tile's sign-off run (``signoff run signoff/mac_tile.toml``) read 0 DRC
+violations, LVS pass, 0.38% IR drop against 0.8%, and 11.3 mW on the
+workload (run 3). Its failing items are listed in ``signoff/pending``.

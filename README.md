@@ -20,16 +20,17 @@ the items in `signoff/pending` still open. The top is placed, not routed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | tile routed: setup +8.3 ps (SS), hold +7.8 ps (FF) | `build/signoff/mac_tile_full`, runs/mac_tile_route.rst |
+| clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | tile routed: setup +15.3 ps (SS), hold +13.1 ps (FF) | tile sign-off run 3, runs/mac_tile_route.rst |
 | placed timing at the trial netlist | WNS >= -47 ps | tile +32.4 ps; top see runs/neva_mac_placement.rst | runs/mac_tile_placement.rst |
 | throughput | <= 272 cycles per block | 272 | bench `workload`, signoff `bench` |
 | tile cells (ROWS = 4) | about 22,000 | 22,289 after synthesis | runs/mac_tile_placement.rst |
 | tile utilization | 58% | 58.0% (scan netlist over core) | runs/mac_tile_placement.rst |
-| SLVT share | <= 28% of cells | tile 0.2%, top 3.1% (placed) | `make slvt-share` |
-| static IR drop, tile share | <= 0.8% | 0.34% | `build/signoff/mac_tile_full` |
-| sliced registers on slot | >= 95% | 99.8% (1,421 of 1,424) | `make tile-slice-report` |
-| tile DRC / LVS | clean | 0 violations / pass | `build/signoff/mac_tile_full` |
-| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | signoff `mutants` |
+| SLVT share | <= 28% of cells | tile 0.3% (routed), top 3.1% (placed) | `make slvt-share` |
+| static IR drop, tile share | <= 0.8% | 0.38% | tile sign-off run 3 |
+| sliced registers on slot | >= 95% | 99.7% (1,420 of 1,424, routed tile) | `make tile-slice-report` |
+| tile DRC / LVS | clean | 0 violations / pass | tile sign-off run 3 |
+| tile power (workload, TT) | none | 11.3 mW | tile sign-off run 3 |
+| mutants caught | 85% and 70% | pass, one survivor (mutant 21) | signoff `mutants` |
 | RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff `coverage` |
 
 Figures of the SRAM macros rest on their typical-only views and are
