@@ -78,16 +78,16 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 0
      - 5,263
      - mac_tile_route.rst
-   * - top, first placement
+   * - top, placement with the tile's final views
      - neva_mac
      - detailed placement
-     - see record
-     - see record
+     - +3.4
+     - 0
+     - -27.9 (ideal clock, before hold repair)
      - n/a
      - n/a
-     - n/a
-     - see record
-     - neva_mac_placement.rst
+     - see ``flow/top/die_area.tcl``
+     - ``make top-timing`` (worst path res_ready to res_data)
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) read 0 DRC
 violations, LVS pass, 0.38% IR drop against 0.8%, and 11.3 mW on the

@@ -89,8 +89,9 @@ for name in signoff_function signoff_tile_lock tile_sim reset_xcheck top_synth t
     failed=$((failed + 1))
   fi
 done
-for report in build/signoff/*/report.json; do
-  [ -f "$report" ] && echo "verdict $(dirname "$report"): $(tail -1 "$(dirname "$report")"/*.log 2>/dev/null | grep -h SIGNOFF | tail -1)"
+for name in signoff_function signoff_tile_lock tile_early top_early; do
+  verdict=$(grep -h '^SIGNOFF' "$log_dir/$name.log" 2>/dev/null | tail -1)
+  echo "verdict $name: ${verdict:-none}"
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

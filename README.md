@@ -21,7 +21,7 @@ the items in `signoff/pending` still open. The top is placed, not routed.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | tile routed: setup +15.3 ps (SS), hold +13.1 ps (FF) | tile sign-off run 3, runs/mac_tile_route.rst |
-| placed timing at the trial netlist | WNS >= -47 ps | tile +32.4 ps; top see runs/neva_mac_placement.rst | runs/mac_tile_placement.rst |
+| placed timing at the trial netlist | WNS >= -47 ps | tile +32.4 ps; top +3.4 ps (hold at FF -27.9 ps before the tree and hold repair) | runs/mac_tile_placement.rst, `make top-timing` |
 | throughput | <= 272 cycles per block | 272 | bench `workload`, signoff `bench` |
 | tile cells (ROWS = 4) | about 22,000 | 22,289 after synthesis | runs/mac_tile_placement.rst |
 | tile utilization | 58% | 58.0% (scan netlist over core) | runs/mac_tile_placement.rst |
