@@ -13,6 +13,10 @@ module neva_mac_tb;
   // and the output register, which the specification leaves open.
   localparam int RESULT_GAP_MAX = 20;
 
+  // Resets swept back from the first result beat of a job. The 32 edges cover
+  // the 16 drain cycles, the check window of at most 6 and the result read.
+  localparam int DRAIN_SWEEP = 32;
+
   // DUT
   logic clk = 1'b0;
   logic rst_n;
@@ -690,6 +694,9 @@ module neva_mac_tb;
   endtask
 
   task automatic test_reset();
+    int sweep_start;
+    int result_lead;
+
     // random start, then a reset of the minimum length
     traffic(100, 0, RES_RANDOM, 70, 60);
     junk_inputs = 1;
@@ -744,6 +751,34 @@ module neva_mac_tb;
       tick();
     apply_reset(4);
     stream.add_job(2, 1, DATA_RANDOM);
+    send(0, 0, 0, 0, ORDER_ALTERNATE, 1);
+    wait_idle();
+    check_first_access();
+    expect_errors(0, 0);
+
+    // time from sending a job to its first result beat
+    traffic(100, 0, RES_HIGH, 100, 60);
+    apply_reset(4);
+    stream.add_job(1, 1, DATA_RANDOM);
+    send(0, 0, 0, 0, ORDER_ALTERNATE, 1);
+    sweep_start = cycle;
+    result_offered = 0;
+    while (!result_offered && !finished)
+      tick();
+    result_lead = offer_cycle - sweep_start;
+    wait_idle();
+    apply_reset(4);
+
+    // reset at each edge of the drain and check window of a job's last chunk
+    for (int lead = DRAIN_SWEEP; lead >= 1; lead--) begin
+      stream.add_job(1, 1, DATA_RANDOM);
+      send(0, 0, 0, 0, ORDER_ALTERNATE, 1);
+      sweep_start = cycle;
+      while (cycle < sweep_start + result_lead - lead && !finished)
+        tick();
+      apply_reset(4);
+    end
+    stream.add_job(1, 2, DATA_RANDOM);
     send(0, 0, 0, 0, ORDER_ALTERNATE, 1);
     wait_idle();
     check_first_access();
@@ -1444,7 +1479,7 @@ module neva_mac_tb;
         test_faults();
       end
       "reset": begin
-        max_cycles = 20000;
+        max_cycles = 40000;
         test_reset();
       end
       "random": begin

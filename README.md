@@ -30,7 +30,7 @@ the items in `signoff/pending` still open. The top is placed, not routed.
 | sliced registers on slot | >= 95% | 99.7% (1,420 of 1,424, routed tile) | `make tile-slice-report` |
 | tile DRC / LVS | clean | 0 violations / pass | tile sign-off run 3 |
 | tile power (workload, TT) | none | 11.3 mW | tile sign-off run 3 |
-| mutants caught | 85% and 70% | pass, one survivor (mutant 21) | signoff `mutants` |
+| mutants caught | 85% and 70% | 30 of 30, control 20 of 20 | signoff `mutants` |
 | RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff `coverage` |
 
 Figures of the SRAM macros rest on their typical-only views and are
