@@ -1,0 +1,14 @@
+name,figure,value
+mac_tile,bench_cycles_per_block,272
+mac_tile,cell_area_um2,3004.75
+mac_tile,core_area_um2,4936.2
+mac_tile,die_area_um2,5262.8
+mac_tile,excepted_endpoints,0
+mac_tile,exceptions,2
+mac_tile,hold_slack_ns,0.012172
+mac_tile,period_ns,0.943
+mac_tile,power_mw,11.3134
+mac_tile,setup_slack_ns,0.01637
+mac_tile,synth_cells,22289
+mac_tile,timed_endpoints,7028
+mac_tile,wire_length_um,84430.2
