@@ -201,12 +201,6 @@ Clock gates, all through ``clock_gate`` with SE on ``scan_en``:
 * the pass-through data (enabled by ``pt_in_valid``);
 * the staging beats (enabled by their load).
 
-The pass-through data and each staging beat have one gate per 64 registers.
-Their enables come from the ports in the same cycle, and the gate's clock
-arrives ahead of its registers by the depth of the tree below it. With one
-gate for 512 registers that depth took about 220 ps from the enable path, and
-the gating check failed by 222 ps at SS on the first tree of the top.
-
 Reset
 -----
 

@@ -249,6 +249,7 @@ module fill_decoder (
   assign job_fault_block = queue_block[queue_head];
 
   // ACTIVATION STAGING
+  logic         act_clk;
   logic [511:0] act_stage;
   logic         act_stage_valid;
   logic [3:0]   act_word;                // step within the staged beat
@@ -261,21 +262,15 @@ module fill_decoder (
   logic [1:0]   act_complete;
   logic         act_free_next;
 
-  // One gate per 64 registers keeps each gate low in the clock tree, so that its enable,
-  // which comes from the fill port in the same cycle, meets the gating check.
-  for (genvar slice = 0; slice < 8; slice++) begin : g_act_slice
-    logic slice_clk;
+  clock_gate u_act_gate (
+    .clk      (clk),
+    .enable   (take_act),
+    .scan_en  (scan_en),
+    .gated_clk(act_clk)
+  );
 
-    clock_gate u_act_gate (
-      .clk      (clk),
-      .enable   (take_act),
-      .scan_en  (scan_en),
-      .gated_clk(slice_clk)
-    );
-
-    always_ff @(posedge slice_clk)
-      act_stage[64*slice +: 64] <= fill_data[64*slice +: 64];
-  end
+  always_ff @(posedge act_clk)
+    act_stage <= fill_data;
 
   assign act_write_en = act_stage_valid & !act_full[act_write_bank];
   assign act_write_addr = {act_beat, act_word};
@@ -309,6 +304,7 @@ module fill_decoder (
 
   // WEIGHT STAGING
   // Two beats, so that weight writes go on while an ACT packet and a WEIGHT header pass the port.
+  logic [1:0]   weight_clk;
   logic [511:0] weight_stage [2];
   logic [1:0]   weight_stage_valid;
   logic         weight_load_ptr;
@@ -327,22 +323,17 @@ module fill_decoder (
   logic         weight_free_next;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_weight_stage
+    clock_gate u_weight_gate (
+      .clk      (clk),
+      .enable   (weight_loaded[entry]),
+      .scan_en  (scan_en),
+      .gated_clk(weight_clk[entry])
+    );
+
     logic [511:0] stage;
 
-    // gated by 64-register slices, as the activation beat
-    for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-      logic slice_clk;
-
-      clock_gate u_weight_gate (
-        .clk      (clk),
-        .enable   (weight_loaded[entry]),
-        .scan_en  (scan_en),
-        .gated_clk(slice_clk)
-      );
-
-      always_ff @(posedge slice_clk)
-        stage[64*slice +: 64] <= fill_data[64*slice +: 64];
-    end
+    always_ff @(posedge weight_clk[entry])
+      stage <= fill_data;
 
     assign weight_stage[entry] = stage;
   end

@@ -14,20 +14,16 @@ module pass_through (
     out_valid <= in_valid;
 
   // DATA
-  // One gate per 64 registers keeps each gate low in the clock tree, so that in_valid,
-  // which comes straight from the port, meets the gating check.
-  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-    logic slice_clk;
+  logic data_clk;
 
-    clock_gate u_data_gate (
-      .clk      (clk),
-      .enable   (in_valid),
-      .scan_en  (scan_en),
-      .gated_clk(slice_clk)
-    );
+  clock_gate u_data_gate (
+    .clk      (clk),
+    .enable   (in_valid),
+    .scan_en  (scan_en),
+    .gated_clk(data_clk)
+  );
 
-    always_ff @(posedge slice_clk)
-      out_data[64*slice +: 64] <= in_data[64*slice +: 64];
-  end
+  always_ff @(posedge data_clk)
+    out_data <= in_data;
 
 endmodule
