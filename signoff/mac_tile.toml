@@ -36,3 +36,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after synthesis and the chains are stitched after placement"
+
+# Run the tile's own bench as well, because the top uses psum_valid only to qualify psum_flag and discards
+# the stale psums of a rerun's preload, so neither is visible at the top's ports.
+[[extra_bench]]
+top = "mac_tile_tb"
+files = ["tb/mac_tile_tb.sv"]
+timescale = "1ns/1ps"

@@ -400,6 +400,7 @@ module mac_tile_tb;
     longint multiples [7];
     longint round_values [UNITS];
     bit     round_flags [UNITS];
+    longint held_values [UNITS];
 
     watchdog_cycles = 0;
     error_count = 0;
@@ -471,6 +472,25 @@ module mac_tile_tb;
       for (int index = 0; index < UNITS; index++)
         stated_flag[drain_cycles[index] + 4] = 1'b1;
     end
+    cursor = last + 4;
+
+    // Abandoned chunk, then a rerun's preload in the next cycle
+    // Steps without step_last leave D alone, so the discarded drain must return the abandoned chunk's preload.
+    foreach (preload_values[index])
+      preload_values[index] = random_multiple();
+    held_values = preload_values;
+    plan_drain(cursor, PRELOAD_VALUES, 0, last);
+    plan_chunk(last, CHUNK_FAULT, 5, 0, last);
+    cursor = drain_cycles[UNITS-1] + 120;
+    for (int t = cursor; t <= last; t++)
+      plan[t].step_valid = 1'b0;
+    foreach (preload_values[index])
+      preload_values[index] = random_multiple();
+    plan_drain(cursor, PRELOAD_VALUES, 0, last);
+    for (int index = 0; index < UNITS; index++)
+      stated_value[drain_cycles[index] + 4] = held_values[index];
+    plan_chunk(last, CHUNK_RANDOM, 4, 0, last);
+    plan_drain(last + 2, PRELOAD_ZERO, 0, last);
     cursor = last + 4;
 
     // Mid-chunk reset drops a final step and a drain offered with rst
