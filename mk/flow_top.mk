@@ -23,7 +23,7 @@ TOP_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.
 TOP_CI_WORK := $(TOP_WORK)/ci
 TOP_CI_RESULTS := $(TOP_CI_WORK)/results/asap7/neva_mac/base
 
-.PHONY: ci-top ci-top-synth top-synth top-floorplan top-place top-cts top-timing top-check top-picture
+.PHONY: ci-top ci-top-synth top-synth top-floorplan top-place top-cts top-route top-final top-abstract top-power-sources top-timing top-check top-picture
 
 # FLOW
 ci-top-synth: ## neva_mac: synthesis alone, mac_tile a black box, for signoff --early
@@ -41,6 +41,23 @@ top-place: ## neva_mac: placement through detailed placement
 
 top-cts: ## neva_mac: clock tree, SRAMs on the register tree, timing repair
 	$(TOP_ORFS) cts
+
+top-route: ## neva_mac: global route with repair and antennas, detailed route and fill
+	$(TOP_ORFS) route
+
+top-final: ## neva_mac: final database, SPEF and GDS with the tile's layout merged
+	$(TOP_ORFS) finish
+
+top-abstract: ## neva_mac: abstract LEF of the routed top in build/top/views
+	mkdir -p $(TOP_WORK)/views
+	ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_LEF=$(TOP_WORK)/views/neva_mac.lef \
+		$(TOP_OPENROAD) flow/top/write_abstract.tcl
+
+# The feed points follow the M9 straps of the routed top, so the file is written again
+# whenever the grid or the die changes.
+top-power-sources: ## neva_mac: regenerate signoff/neva_mac.sources.toml (bump feed points) from the routed top
+	POWER_DB=$(TOP_RESULTS)/6_final.odb POWER_OUT=signoff/neva_mac.sources.toml \
+		$(TOP_OPENROAD) scripts/power_sources.tcl
 
 # REPORTS AND CHECKS
 top-timing: ## neva_mac: placed timing in func mode at SS and FF, worst paths and SLVT share

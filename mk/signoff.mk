@@ -13,7 +13,7 @@ signoff-tile: ## rebuild mac_tile to GDS, write its views, run sign-off on it
 	signoff run signoff/mac_tile.toml -j 8 --out build/signoff/mac_tile
 
 signoff-top: ## rebuild neva_mac to GDS and run sign-off on it
-	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-final
+	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-final top-abstract
 	signoff run signoff/neva_mac.toml -j 8 --out build/signoff/neva_mac
 
 signoff: ## every level to GDS, sign-off on each, and the project's own checks

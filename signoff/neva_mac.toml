@@ -1,4 +1,4 @@
-include = "signoff/neva_mac.limits.toml"
+include = ["signoff/neva_mac.limits.toml", "signoff/neva_mac.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -68,3 +68,10 @@ name = "rst_n"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
+
+# Each top scan chain enters its tile chain through a latch that is open while the clock
+# is low, so that shift hold across the tile boundary does not depend on the two trees.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches where each top chain enters a tile chain"

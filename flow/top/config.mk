@@ -79,3 +79,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export OR_SEED = 7
+
+# FINAL
+# The fakeregfile has no layout, and the tile's layout comes from its own run.
+TILE_GDS ?= $(PROJECT_ROOT)/build/tile/results/asap7/mac_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

@@ -66,6 +66,18 @@ dict for {inst_name pin_names} $by_macro {
       set source [$iterm getNet]
     }
   }
+
+  # Hung level with the leaf buffers, the SRAMs were clocked 30 to 65 ps after the registers'
+  # mean, which took that much from their read paths and added to their write-pin hold. They
+  # hang one level higher where the tree has one.
+  set upper [[$source getFirstOutput] getInst]
+  if {[string match clkbuf* [$upper getName]]} {
+    foreach iterm [$upper getITerms] {
+      if {[$iterm isInputSignal]} {
+        set source [$iterm getNet]
+      }
+    }
+  }
   set master [$nearest getMaster]
   set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
@@ -93,6 +105,23 @@ utl::info FLW 962 "Hung $index SRAMs on the register tree."
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
-repair_timing_helper
+source $::env(TOP_FLOW)/clock_gate_arrivals.tcl
+report_clock_gate_arrivals
+
+# EARLY CLOCK GATES
+# The tree builder clocks the gates with the tiles on its macro tree, which left the staging
+# registers 42 to 52 ps ahead of the rest. Buffers at the gates' clock pins bring them level,
+# which also gives their port-driven enables that much more time.
+delay_early_clock_gates BUFx4_ASAP7_75t_L 15 4
+report_clock_gate_arrivals
+
+# HOLD CELLS
+# The platform's dont-use list bars every *xp* cell, the delay cells among them. Hold repair
+# needs about half as many cells with them as with buffers alone.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Every fill, result and pass-through input needs hold delay against a zero external minimum,
+# as does each shift path, which is more than the default share of buffers allows.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 estimate_parasitics -placement

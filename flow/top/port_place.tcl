@@ -125,3 +125,43 @@ foreach bterm [$block getBTerms] {
   incr placed
 }
 utl::info FLW 953 "Placed $placed pass-through flops in the row channel."
+
+# FILL PORT CLOCK GATES
+# The header and staging gates take their enable from fill_valid in the same cycle, and a gate
+# clocks ahead of its registers by the depth of its own tree. Placed among its registers, the
+# act gate's enable missed the gating check by 45 ps at SS after repair. Each gate is held in
+# the channel beside the fill port instead, near the clock port, so that the enable path is
+# short and the tree reaches the registers from there.
+set fill_pin [pin_centre [$block findBTerm fill_valid]]
+set fill_rows [lmap entry [lsort -integer -index 0 [lmap row $::channel_rows {
+  list [expr {abs(([[$row getBBox] yMin] + [[$row getBBox] yMax]) / 2 - [lindex $fill_pin 1])}] $row
+}]] {lindex $entry 1}]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match u_fill_decoder.* [$inst getName]]} continue
+  set gate_rows [lrange $fill_rows 0 5]
+  set site_width [[[lindex $gate_rows 0] getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set done 0
+  for {set step 0} {$step < 400 && !$done} {incr step} {
+    foreach row $gate_rows {
+      set x [expr {[[$row getBBox] xMin] + $step * $site_width}]
+      if {![free_at $row $x $width]} continue
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [lindex [$row getOrigin] 1]
+      $inst setPlacementStatus FIRM
+      lappend ::occupied([[$row getBBox] yMin]) [list $x [expr {$x + $width}]]
+      set done 1
+      break
+    }
+  }
+  if {!$done} {
+    utl::error FLW 959 "No room in the channel beside fill_valid for [$inst getName]."
+  }
+  incr gates
+}
+if {$gates != 4} {
+  utl::error FLW 957 "Found $gates fill decoder clock gates, not 4."
+}
+utl::info FLW 958 "Placed $gates fill decoder clock gates beside fill_valid."

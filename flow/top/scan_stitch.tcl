@@ -61,7 +61,7 @@ foreach {half first_chain} {west 0 east 8} {
     # The latch is open while the clock is low, so the tile's first flop sees the top's last
     # bit half a cycle late and shift hold across the boundary does not depend on the tree.
     set latch [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
-    set latch_net [odb::dbNet_create $block scan_lockup_$chain]
+    set latch_net [odb::dbNet_create $block scan_lockup_q_$chain]
     [$latch findITerm D] connect $previous
     [$latch findITerm CLK] connect $clock_net
     [$latch findITerm Q] connect $latch_net

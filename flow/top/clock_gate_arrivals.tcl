@@ -1,0 +1,96 @@
+# CLOCK GATE ARRIVALS
+# For each clock gate: its clock pin's arrival, and the mean, least and greatest arrival at the
+# registers behind it, against the mean over the ungated registers. Arrivals are at SS, rising.
+proc gated_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pins {*}[gated_clock_pins [$out getNet]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean {values} {
+  if {![llength $values]} { return 0 }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc clock_gate_arrivals {} {
+  set block [ord::get_db_block]
+  set gated {}
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pins [gated_clock_pins [[$inst findITerm GCLK] getNet]]
+    set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+    lappend gated {*}$pins
+    lappend rows [list [$inst getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise] $arrivals]
+  }
+  set reference {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set name [get_full_name $pin]
+    if {[lsearch -exact $gated $name] >= 0} continue
+    if {[string match {*fake*} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "mac_tile"} continue
+    lappend reference [get_property $pin arrival_max_rise]
+  }
+  set reference_mean [mean $reference]
+  set result {}
+  foreach row $rows {
+    lassign $row name clock_arrival arrivals
+    lappend result [list $name $clock_arrival [llength $arrivals] [mean $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {[mean $arrivals] - $reference_mean}]]
+  }
+  return [list $reference_mean [llength $reference] $result]
+}
+
+proc report_clock_gate_arrivals {} {
+  lassign [clock_gate_arrivals] reference_mean count rows
+  puts [format "ungated registers: %d, mean arrival %.1f ps" $count $reference_mean]
+  set macro_arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~fake*"] -filter "is_clock==1"] {
+    lappend macro_arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $macro_arrivals]} {
+    puts [format "SRAM clock pins: %d, mean %.1f ps, from %.1f to %.1f ps" [llength $macro_arrivals] \
+      [mean $macro_arrivals] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+  }
+  puts [format "%-40s %8s %6s %8s %8s %8s %8s" gate clock regs mean min max late]
+  foreach row $rows {
+    puts [format "%-40s %8.1f %6d %8.1f %8.1f %8.1f %8.1f" {*}$row]
+  }
+}
+
+# Delays each clock gate whose registers are clocked more than tolerance ps ahead of the ungated
+# registers' mean, by buffers at its clock pin, one a round, at most rounds in all.
+proc delay_early_clock_gates {cell tolerance rounds} {
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [clock_gate_arrivals] reference_mean count rows
+    set early 0
+    foreach row $rows {
+      lassign $row gate_name clock_arrival registers gated_mean
+      if {$gated_mean - $reference_mean >= -$tolerance} continue
+      set gate [[ord::get_db_block] findInst $gate_name]
+      set location [list [expr {double([[$gate getBBox] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}] \
+        [expr {double([[$gate getBBox] yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $gate_name/CLK] -location $location \
+        -buffer_name clkbuf_gate_delay_$inserted -net_name clknet_gate_delay_$inserted
+      incr inserted
+      incr early
+    }
+    if {!$early} break
+    estimate_parasitics -placement
+  }
+  utl::info FLW 963 "Put $inserted delay buffers ahead of early clock gates."
+}
