@@ -112,9 +112,8 @@ in the cycle of the last drain, so the period is 272 cycles.
   its old slot is freed when its window closes. A four-block job holds at most
   six slots, so two are left for results that wait for the receiver.
 
-The Murphi models checked a plan in which each block owns two fixed slots. The
-RTL's slot pool differs from it and is covered by the testbench alone, so the
-pool is an open item of the protocol check.
+The Murphi models follow the slot pool and the job queue's dequeue at
+schedule. What they still abstract is listed in the protocol document.
 
 A flag reaches the sequencer 5 cycles after the block-chunk's last psum leaves
 its column (checker output, tile output register, top input register,

@@ -14,7 +14,7 @@ shift 3
 settings=()
 misses=()
 deadlock=stuck
-# A cover named in MISS= may stay unreached, because this size cannot reach it.
+# A cover named in MISS= is left out of the run, because this size cannot reach it.
 for argument in "$@"; do
   case $argument in
     MISS=*) misses+=("${argument#MISS=}") ;;
@@ -39,6 +39,22 @@ for setting in "${settings[@]}"; do
   sed -i "s/^  $constant: [^;]*;/  $constant: $value;/" "$out/$name.m"
 done
 
+# COVERS LEFT OUT
+# rumur does not try the liveness property once a cover has failed, so a cover
+# that this size cannot reach is removed rather than allowed to fail.
+for text in "${misses[@]}"; do
+  if ! grep '^cover "' "$out/$name.m" | grep -q -F "$text"; then
+    echo "FAIL $name: no cover matches MISS=$text"
+    exit 1
+  fi
+  awk -v text="$text" '
+    skip { if ($0 ~ /;[[:space:]]*$/) skip = 0; next }
+    index($0, "cover \"") == 1 && index($0, text) > 0 { skip = ($0 !~ /;[[:space:]]*$/); next }
+    { print }
+  ' "$out/$name.m" > "$out/$name.m.tmp" && mv "$out/$name.m.tmp" "$out/$name.m"
+done
+left_out=$(( $(grep -c '^cover "' "$model") - $(grep -c '^cover "' "$out/$name.m") ))
+
 # GENERATE AND COMPILE
 if ! rumur --threads "$threads" --deadlock-detection "$deadlock" --output "$out/$name.c" "$out/$name.m" > "$out/$name.rumur.log" 2>&1; then
   echo "FAIL $name: rumur rejected the model (see $out/$name.rumur.log)"
@@ -60,26 +76,15 @@ if [ $status -eq 124 ]; then
 fi
 
 states=$(grep -a -o '[0-9]* states, [0-9]* rules fired' "$out/$name.log" | tail -1)
-errors=$(grep -a -o '[0-9]* error(s) found' "$out/$name.log" | grep -o '^[0-9]*')
 unreached=$(grep -a 'not hit' "$out/$name.log" | sed 's/^[[:space:]]*//')
-allowed=0
-while read -r line; do
-  [ -n "$line" ] || continue
-  for text in "${misses[@]}"; do
-    if [[ $line == *"$text"* ]]; then
-      allowed=$((allowed + 1))
-      break
-    fi
-  done
-done <<< "$unreached"
+[ "$left_out" -eq 0 ] || states="$states, $left_out cover(s) left out"
 
 if grep -a -q 'No error found' "$out/$name.log"; then
   found="no error"
-elif ! grep -a -q 'error trace for the error' "$out/$name.log" && [ -n "$errors" ] && [ "$errors" -eq "$allowed" ]; then
-  found="no error"
-  states="$states, $allowed cover(s) not reachable here"
 elif ! grep -a -q 'error trace for the error' "$out/$name.log" && [ -n "$unreached" ]; then
   found="cover not reached: $(echo "$unreached" | head -1)"
+elif grep -a -q 'liveness property .* violated' "$out/$name.log"; then
+  found=$(sed 's/\x1b\[[0-9;]*m//g' "$out/$name.log" | grep -a -o 'liveness property .* violated' | head -1)
 else
   found=$(sed 's/\x1b\[[0-9;]*m//g' "$out/$name.log" | grep -A2 'error trace for the error' | sed -n '3p' | sed 's/^[[:space:]]*//')
   [ -n "$found" ] || found="no verdict in the log"

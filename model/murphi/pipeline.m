@@ -10,7 +10,9 @@ const
   FLAG_DELAY: 2;            -- stands for the 6 cycles from last psum to decision
   BEATS: 2;
   OUT_DEPTH: 2;
+  SLOTS: 4;                 -- psum slot pool
   CHECK_LIVENESS: true;
+  CHECK_LEAK: true;         -- every slot free at the end of the stream
   MUTANT: 0;
 
 type
@@ -22,8 +24,8 @@ type
   chunks_t: 1..MAX_C;
   limit_t: 0..MAX_LIMIT;
   bank_t: 0..1;
-  slot_t: 0..2*MAX_B-1;     -- slots 2b and 2b+1 belong to block b
-  slot_n: 0..2*MAX_B;
+  slot_t: 0..SLOTS-1;
+  slot_n: 0..SLOTS;
   beat_t: 0..BEATS-1;
   beat_n: 0..BEATS;
   pass_n: 0..JOBS*MAX_C;
@@ -49,7 +51,7 @@ type
   slot_rec_t: record
     st: slot_state_t;
     written: boolean;
-    job: job_t;
+    job: job_t;             -- block-chunk whose psums it holds, set when taken
     b: block_t;
     k: chunk_t;
     bad: boolean;
@@ -67,12 +69,12 @@ type
     achunk: act_n;
     old_slot: slot_t;
     new_slot: slot_t;
-    claimed: boolean;       -- the new slot was taken at the first drain
+    started: boolean;       -- has computed, so it holds its banks
     replays: limit_t;
     pre_bad: boolean;       -- preload carried a fault
   end;
 
-  run_phase_t: enum { R_PRELOAD, R_COMPUTE };
+  run_phase_t: enum { R_WAIT, R_PRELOAD, R_HELD, R_COMPUTE };
   win_phase_t: enum { W_DRAIN, W_HOLD };
   preload_src_t: enum { P_ZERO, P_SLOT, P_BYPASS };
 
@@ -97,7 +99,7 @@ var
   use_abank: bank_t;
   cur_slot: array [block_t] of slot_t;
 
-  -- ARRAY: block-chunk being preloaded or computed
+  -- ARRAY: block-chunk being preloaded, held for its banks or computed
   run_valid: boolean;
   run: bc_t;
   run_phase: run_phase_t;
@@ -122,7 +124,7 @@ var
 
   -- RESULT UNIT
   resq_count: slot_n;
-  resq: array [0..2*MAX_B-1] of slot_t;
+  resq: array [0..SLOTS-1] of slot_t;
   rd_beat: beat_n;
   rd_pos: slot_n;
   out_count: 0..OUT_DEPTH;
@@ -149,10 +151,26 @@ begin
   return n;
 end;
 
+-- Lowest free slot, as the priority encoder picks it. SLOTS when none is free.
+function lowest_free(): slot_n;
+var n: slot_n;
+begin
+  n := SLOTS;
+  for s: slot_t do
+    if n = SLOTS & slot[s].st = S_FREE then n := s; end;
+  end;
+  return n;
+end;
+
+-- A new block-chunk needs its job and a free slot, not its data.
 function may_start_new(): boolean;
 begin
-  return sched_valid
-    & wbank[use_wbank].st = B_READY & abank[use_abank].st = B_READY;
+  return sched_valid & (lowest_free() < SLOTS | MUTANT = 5);
+end;
+
+function banks_ready(r: bc_t): boolean;
+begin
+  return wbank[r.wbank].st = B_READY & abank[r.abank].st = B_READY;
 end;
 
 procedure check_banks(r: bc_t);
@@ -180,16 +198,12 @@ begin
   resq_count := resq_count + 1;
 end;
 
--- Take the next block-chunk of the schedule. Its new slot is the other slot of
--- its block, taken only when it starts to drain.
+-- Take the next block-chunk of the schedule with the lowest free slot as its
+-- new slot. With no slot free the encoder gives slot 0.
 procedure take_new(var r: bc_t);
 var s: slot_t;
 begin
-  if isundefined(cur_slot[sched_b]) then
-    s := 2 * sched_b;
-  else
-    s := 4 * sched_b + 1 - cur_slot[sched_b];
-  end;
+  s := (lowest_free() < SLOTS ? lowest_free() : 0);
   undefine r;
   r.job := sched_job;
   r.k := sched_k;
@@ -200,13 +214,18 @@ begin
   r.wchunk := sched_wchunk;
   r.achunk := sched_achunk;
   r.new_slot := s;
-  r.claimed := false;
+  r.started := false;
   r.replays := 0;
   if sched_k > 0 then
     r.old_slot := cur_slot[sched_b];
   end;
   cur_slot[sched_b] := s;
-  check_banks(r);
+  undefine slot[s];
+  slot[s].st := S_OWNED;
+  slot[s].written := false;
+  slot[s].job := r.job;
+  slot[s].b := r.b;
+  slot[s].k := r.k;
 
   use_abank := 1 - use_abank;
   sched_achunk := sched_achunk + 1;
@@ -287,6 +306,10 @@ begin
   release_banks(win);
   if win.k = win.shape.chunks - 1 then
     push_result(win.new_slot);
+    -- The block's entry is dead until its next job takes a slot for it.
+    if cur_slot[win.b] = win.new_slot then
+      undefine cur_slot[win.b];
+    end;
   end;
   win_valid := false;
   undefine win;
@@ -310,6 +333,7 @@ var src: preload_src_t;
 var read_busy: boolean;
 var draining: boolean;
 var s: slot_t;
+var count: cycle_t;
 begin
   read_busy := false;
   draining := win_valid & win_phase = W_DRAIN;
@@ -348,12 +372,26 @@ begin
           win.replays := win.replays + 1;
           if MUTANT = 1 then release_banks(win); end;
           if run_valid then
-            assert run_phase = R_COMPUTE | run_src != P_BYPASS "decision during a bypass preload";
+            assert run_phase != R_PRELOAD | run_src != P_BYPASS "decision during a bypass preload";
             wait := run;
             wait_valid := true;
           end;
-          src := (win.k = 0 ? P_ZERO : P_SLOT);
-          begin_preload(win, src);
+          if run_valid & run_phase = R_PRELOAD then
+            -- The abandoned block-chunk's own preload keeps the shift chain
+            -- to its end, and the rerun waits for it.
+            count := run_count;
+            src := run_src;
+            run := win;
+            run_phase := R_WAIT;
+            run_count := count;
+            run_src := src;
+          else
+            src := (win.k = 0 ? P_ZERO : P_SLOT);
+            begin_preload(win, src);
+          end;
+          if MUTANT = 6 & win.k > 0 then
+            slot[win.old_slot].st := S_FREE;
+          end;
           win_valid := false;
           undefine win;
           undefine win_phase;
@@ -369,30 +407,29 @@ begin
 
   -- ARRAY
   if run_valid then
-    if run_phase = R_PRELOAD then
+    if run_phase = R_WAIT then
+      if run_src = P_SLOT then read_busy := true; end;
+      if run_count = 1 then
+        begin_preload(run, (run.k = 0 ? P_ZERO : P_SLOT));
+      else
+        run_count := run_count - 1;
+      end;
+    elsif run_phase = R_PRELOAD then
       if run_src = P_SLOT then read_busy := true; end;
       if run_src = P_BYPASS then
         assert draining "bypass without a drain";
         if MUTANT != 2 then run.pre_bad := win.pre_bad | win_fault; end;
       end;
       if run_count = 1 then
-        check_banks(run);
-        run_phase := R_COMPUTE;
-        run_count := COMPUTE;
+        run_phase := R_HELD;
       else
         run_count := run_count - 1;
       end;
-    else
+    elsif run_phase = R_COMPUTE then
       check_banks(run);
-      if run_count = 1 & !run.claimed & slot[run.new_slot].st != S_FREE then
-        -- Stall at the last step until the result unit has sent the slot.
-      elsif run_count = 1 then
+      if run_count = 1 then
         -- Last step: drain this block-chunk and preload the next one.
         assert !win_valid "window still open at the next drain";
-        if !run.claimed then
-          slot[run.new_slot].st := S_OWNED;
-          run.claimed := true;
-        end;
         win := run;
         win_valid := true;
         win_phase := W_DRAIN;
@@ -424,9 +461,17 @@ begin
         run_count := run_count - 1;
       end;
     end;
+
+    -- A preloaded block-chunk computes from the cycle in which its banks are complete.
+    if run_valid & run_phase = R_HELD & banks_ready(run) then
+      check_banks(run);
+      run.started := true;
+      run_phase := R_COMPUTE;
+      run_count := COMPUTE;
+    end;
   elsif !wait_valid & !(win_valid & win_phase = W_DRAIN) & may_start_new() then
-    -- Not ready at the last step: the preload needs the shift chain, so it
-    -- follows the drain.
+    -- No job or no free slot at the last step. The late block-chunk preloads
+    -- through the shift chain, so it follows the drain.
     take_new(next);
     src := preload_source(next, false, next);
     begin_preload(next, src);
@@ -469,7 +514,7 @@ begin
       assert resq[0] = s "result queue head differs";
       undefine slot[s];
       slot[s].st := S_FREE;
-      for i: 0..2*MAX_B-1 do
+      for i: 0..SLOTS-1 do
         if i + 1 < resq_count then resq[i] := resq[i + 1]; else undefine resq[i]; end;
       end;
       resq_count := resq_count - 1;
@@ -525,7 +570,7 @@ end;
 
 -- INITIAL STATE
 
-ruleset b0: blocks_t; c0: chunks_t; l0: limit_t; b1: blocks_t; c1: chunks_t; l1: limit_t do
+ruleset b0: MIN_B..MAX_B; c0: chunks_t; l0: MIN_LIMIT..MAX_LIMIT; b1: MIN_B..MAX_B; c1: chunks_t; l1: MIN_LIMIT..MAX_LIMIT do
 startstate "reset"
 begin
   assert JOBS = 2 "the start state gives two job shapes";
@@ -594,20 +639,39 @@ end;
 -- PROPERTIES
 
 invariant "banks of the array and the window hold their own chunks"
-  (!run_valid | run_phase = R_PRELOAD
+  (!run_valid | !run.started
      | (wbank[run.wbank].st = B_READY & wbank[run.wbank].chunk = run.wchunk
         & abank[run.abank].st = B_READY & abank[run.abank].chunk = run.achunk))
   & (!win_valid
      | (wbank[win.wbank].st = B_READY & wbank[win.wbank].chunk = win.wchunk
         & abank[win.abank].st = B_READY & abank[win.abank].chunk = win.achunk))
-  & (!wait_valid
+  & (!wait_valid | !wait.started
      | (wbank[wait.wbank].st = B_READY & wbank[wait.wbank].chunk = wait.wchunk
         & abank[wait.abank].st = B_READY & abank[wait.abank].chunk = wait.achunk));
 
 invariant "slots of open block-chunks are owned"
-  (!run_valid | ((!run.claimed | slot[run.new_slot].st = S_OWNED) & (run.k = 0 | slot[run.old_slot].st = S_OWNED)))
+  (!run_valid | (slot[run.new_slot].st = S_OWNED & (run.k = 0 | slot[run.old_slot].st = S_OWNED)))
   & (!win_valid | (slot[win.new_slot].st = S_OWNED & (win.k = 0 | slot[win.old_slot].st = S_OWNED)))
-  & (!wait_valid | ((!wait.claimed | slot[wait.new_slot].st = S_OWNED) & (wait.k = 0 | slot[wait.old_slot].st = S_OWNED)));
+  & (!wait_valid | (slot[wait.new_slot].st = S_OWNED & (wait.k = 0 | slot[wait.old_slot].st = S_OWNED)));
+
+-- New slot tagged with its block-chunk, old slot with the chunk before, and
+-- written unless that chunk is draining into it.
+function holds_own(r: bc_t): boolean;
+begin
+  return slot[r.new_slot].job = r.job & slot[r.new_slot].b = r.b & slot[r.new_slot].k = r.k
+    & (r.k = 0
+       | (slot[r.old_slot].job = r.job & slot[r.old_slot].b = r.b & slot[r.old_slot].k + 1 = r.k
+          & (slot[r.old_slot].written | (win_valid & win.new_slot = r.old_slot))));
+end;
+
+invariant "every slot in use holds its own block-chunk"
+  (!run_valid | holds_own(run))
+  & (!win_valid | holds_own(win))
+  & (!wait_valid | holds_own(wait))
+  & (forall i: 0..SLOTS-1 do i >= resq_count | slot[resq[i]].st = S_FINAL end);
+
+invariant "every slot is free once the last result has left"
+  !CHECK_LEAK | !done_pulse | forall s: slot_t do slot[s].st = S_FREE end;
 
 invariant "an abandoned block-chunk waits only behind a rerun"
   !wait_valid | (run_valid & run.replays > 0 & !win_valid);
@@ -632,5 +696,14 @@ cover "rerun of a one-block chunk with the next chunk of its block abandoned"
 cover "limit 0 flag"
   win_valid & win_flag & win.shape.limit = 0;
 
-cover "array stalls for a final slot to be sent"
-  run_valid & run_phase = R_COMPUTE & run_count = 1 & !run.claimed & slot[run.new_slot].st = S_FINAL;
+cover "array idle for want of a free slot while a final slot waits to be sent"
+  !run_valid & sched_valid & lowest_free() = SLOTS & resq_count > 0;
+
+cover "block-chunk preloaded before its data"
+  run_valid & run_phase = R_HELD & !banks_ready(run);
+
+cover "abandoned block-chunk that had not started"
+  wait_valid & !wait.started;
+
+cover "rerun waits for a late preload"
+  run_valid & run_phase = R_WAIT;

@@ -8,10 +8,12 @@ const
   PACKETS: 2;               -- packets per chunk, each type
   BEATS: 2;                 -- result beats per block
   OUT_DEPTH: 2;             -- result output buffer
+  SLOTS: 4;                 -- psum slot pool
   KEEP_RULE3_WEIGHT: true;   -- source rule 3, weight half
   KEEP_RULE3_ACT: true;      -- source rule 3, activation half
   KEEP_RULE5: true;          -- JOB header of job n+2 after the data of job n
   CHECK_LIVENESS: true;
+  CHECK_LEAK: true;          -- every slot free at the end of the stream
   MUTANT: 0;
 
 type
@@ -24,8 +26,8 @@ type
   limit_t: 0..MAX_LIMIT;
   pkt_t: 0..PACKETS-1;
   bank_t: 0..1;
-  slot_t: 0..2*MAX_B-1;     -- slots 2b and 2b+1 belong to block b
-  slot_n: 0..2*MAX_B;
+  slot_t: scalarset(SLOTS); -- any free slot may be taken, so slots are symmetric
+  slot_n: 0..SLOTS;
   beat_t: 0..BEATS-1;
   beat_n: 0..BEATS;
   pass_n: 0..JOBS*MAX_C;
@@ -71,14 +73,14 @@ type
   slot_rec_t: record
     st: slot_state_t;
     written: boolean;
-    job: job_t;
+    job: job_t;             -- block-chunk whose psums it holds, set when taken
     b: block_t;
     k: chunk_t;
     bad: boolean;           -- psums carry a fault
     err: boolean;           -- sticky status of the block
   end;
 
-  bc_state_t: enum { BC_COMPUTE, BC_WINDOW, BC_WAIT };
+  bc_state_t: enum { BC_HELD, BC_COMPUTE, BC_WINDOW, BC_WAIT };
 
   bc_t: record
     st: bc_state_t;
@@ -90,7 +92,7 @@ type
     abank: bank_t;
     old_slot: slot_t;       -- undefined on chunk 0
     new_slot: slot_t;
-    claimed: boolean;       -- the new slot was taken at the first drain
+    started: boolean;       -- has computed, so it holds its banks
     replays: limit_t;
     pre_bad: boolean;
     faulty: boolean;
@@ -132,11 +134,8 @@ var
   fill_abank: bank_t;
 
   -- SEQUENCER
-  sched_valid: boolean;     -- a block-chunk is left to start in the running job
-  sched_job: job_t;
-  sched_k: chunk_t;
+  sched_k: chunk_t;         -- next block-chunk of the job at the queue head
   sched_b: block_t;
-  sched_shape: shape_t;
   use_wbank: bank_t;
   use_abank: bank_t;
   cur_slot: array [block_t] of slot_t;
@@ -147,7 +146,7 @@ var
 
   -- RESULT UNIT
   resq_count: slot_n;
-  resq: array [0..2*MAX_B-1] of slot_t;
+  resq: array [0..SLOTS-1] of slot_t;
   rd_beat: beat_n;          -- beats of the head slot read into the buffer
   rd_pos: slot_n;           -- queue entry being read
   out_count: 0..OUT_DEPTH;
@@ -349,6 +348,21 @@ begin
   end;
 end;
 
+-- A taken block-chunk computes as soon as both of its banks are complete.
+procedure start_ready();
+begin
+  for i: 0..1 do
+    if i < bc_count then
+      if bc[i].st = BC_HELD & wbank[bc[i].wbank].st = B_READY & abank[bc[i].abank].st = B_READY then
+        assert wbank[bc[i].wbank].job = bc[i].job & wbank[bc[i].wbank].k = bc[i].k "weight bank holds another chunk";
+        assert abank[bc[i].abank].job = bc[i].job & abank[bc[i].abank].k = bc[i].k & abank[bc[i].abank].b = bc[i].b "act bank holds another chunk";
+        bc[i].st := BC_COMPUTE;
+        bc[i].started := true;
+      end;
+    end;
+  end;
+end;
+
 rule "weight staging beat written"
   stage_w_full
 ==>
@@ -367,6 +381,7 @@ begin
   end;
   stage_w_full := false;
   undefine stage_w;
+  start_ready();
 end;
 
 rule "act staging beat written"
@@ -386,6 +401,7 @@ begin
   end;
   stage_a_full := false;
   undefine stage_a;
+  start_ready();
 end;
 
 -- SEQUENCER RULES
@@ -417,78 +433,98 @@ begin
   bc_count := bc_count - 1;
 end;
 
--- Next job is loaded when the running job has started its last block-chunk.
-rule "sequencer loads job"
-  !sched_valid & jobq_count > 0
-==>
+function slot_free(): boolean;
 begin
-  sched_valid := true;
-  sched_job := jobq[0].job;
-  sched_shape := jobq[0].shape;
-  sched_k := 0;
-  sched_b := 0;
+  return exists s: slot_t do slot[s].st = S_FREE end;
 end;
 
-rule "sequencer starts block-chunk"
-  sched_valid
-  & (bc_count = 0 | (bc_count = 1 & bc[0].st = BC_WINDOW))
-  & wbank[use_wbank].st = B_READY
-  & abank[use_abank].st = B_READY
-==>
-var s: slot_t;
+function may_take(): boolean;
 begin
-  assert wbank[use_wbank].job = sched_job & wbank[use_wbank].k = sched_k "weight bank holds another chunk";
-  assert abank[use_abank].job = sched_job & abank[use_abank].k = sched_k & abank[use_abank].b = sched_b "act bank holds another chunk";
+  return jobq_count > 0 & (slot_free() | MUTANT = 7);
+end;
 
-  if isundefined(cur_slot[sched_b]) then
-    s := 2 * sched_b;
-  else
-    s := 4 * sched_b + 1 - cur_slot[sched_b];
+-- Free slots have no contents and are interchangeable, so the first one found
+-- stands for any of them. With no slot free the first slot is taken.
+function pick_slot(): slot_t;
+var n: slot_t;
+var found: boolean;
+begin
+  found := false;
+  for t: slot_t do
+    if !found & slot[t].st = S_FREE then
+      n := t;
+      found := true;
+    end;
   end;
+  for t: slot_t do
+    if !found then
+      n := t;
+      found := true;
+    end;
+  end;
+  return n;
+end;
 
+-- Preload of r from its old slot.
+procedure preload(var r: bc_t);
+begin
+  if r.k = 0 then
+    r.pre_bad := false;
+  else
+    alias o: slot[r.old_slot] do
+      assert o.st = S_OWNED & o.written "preload from a released slot";
+      assert o.job = r.job & o.b = r.b & o.k = r.k - 1 "preload holds another chunk";
+      r.pre_bad := o.bad;
+    end;
+  end;
+end;
+
+-- Take the next block-chunk of the queue head into the schedule with slot s
+-- as its new slot. It preloads at once and waits for its banks. Its job
+-- leaves the queue when its last block-chunk is taken.
+procedure take(s: slot_t);
+begin
   alias r: bc[bc_count] do
-    r.st := BC_COMPUTE;
-    r.job := sched_job;
+    r.st := BC_HELD;
+    r.job := jobq[0].job;
     r.k := sched_k;
     r.b := sched_b;
-    r.shape := sched_shape;
+    r.shape := jobq[0].shape;
     r.wbank := use_wbank;
     r.abank := use_abank;
     r.new_slot := s;
-    r.claimed := false;
+    r.started := false;
     r.replays := 0;
     if sched_k = 0 then
       undefine r.old_slot;
-      r.pre_bad := false;
     else
       r.old_slot := cur_slot[sched_b];
-      alias o: slot[cur_slot[sched_b]] do
-        assert o.st = S_OWNED & o.written "preload from a released slot";
-        assert o.job = sched_job & o.b = sched_b & o.k = sched_k - 1 "preload holds another chunk";
-        r.pre_bad := o.bad;
-      end;
     end;
+    preload(r);
     undefine r.faulty;
+
+    undefine slot[s];
+    slot[s].st := S_OWNED;
+    slot[s].written := false;
+    slot[s].job := r.job;
+    slot[s].b := r.b;
+    slot[s].k := r.k;
   end;
   bc_count := bc_count + 1;
   cur_slot[sched_b] := s;
 
   use_abank := 1 - use_abank;
-  if sched_b = sched_shape.blocks - 1 then
+  if sched_b = jobq[0].shape.blocks - 1 then
     use_wbank := 1 - use_wbank;
-    if sched_k = sched_shape.chunks - 1 then
-      sched_valid := false;
-      undefine sched_job;
-      undefine sched_k;
-      undefine sched_b;
-      undefine sched_shape;
+    sched_b := 0;
+    if sched_k = jobq[0].shape.chunks - 1 then
+      sched_k := 0;
       if jobq_count = 2 then
         jobq[0] := jobq[1];
       end;
       undefine jobq[jobq_count - 1];
       jobq_count := jobq_count - 1;
     else
-      sched_b := 0;
       sched_k := sched_k + 1;
     end;
   else
@@ -496,60 +532,27 @@ begin
   end;
 end;
 
-rule "sequencer restarts block-chunk"
-  bc_count > 0
-  & bc[0].st = BC_WAIT
+-- Not taken at the last step of the one before, for want of a job or a free
+-- slot, so taken once the array is free and both are there.
+rule "sequencer takes block-chunk late"
+  (bc_count = 0 | (bc_count = 1 & bc[0].st = BC_WINDOW))
+  & may_take()
 ==>
 begin
-  alias r: bc[0] do
-    assert wbank[r.wbank].st = B_READY & wbank[r.wbank].job = r.job & wbank[r.wbank].k = r.k "rerun on a rewritten weight bank";
-    assert abank[r.abank].st = B_READY & abank[r.abank].job = r.job & abank[r.abank].k = r.k & abank[r.abank].b = r.b "rerun on a rewritten act bank";
-    if r.k > 0 then
-      alias o: slot[r.old_slot] do
-        assert o.st = S_OWNED & o.written "rerun preload from a released slot";
-        assert o.job = r.job & o.b = r.b & o.k = r.k - 1 "rerun preload holds another chunk";
-        r.pre_bad := o.bad;
-      end;
-    end;
-    r.st := BC_COMPUTE;
-  end;
-end;
-
--- The abandoned block-chunk starts again once its predecessor has drained.
-rule "sequencer restarts abandoned block-chunk"
-  bc_count = 2
-  & bc[0].st = BC_WINDOW
-  & bc[1].st = BC_WAIT
-==>
-begin
-  alias r: bc[1] do
-    assert wbank[r.wbank].st = B_READY & wbank[r.wbank].job = r.job & wbank[r.wbank].k = r.k "restart on a rewritten weight bank";
-    assert abank[r.abank].st = B_READY & abank[r.abank].job = r.job & abank[r.abank].k = r.k & abank[r.abank].b = r.b "restart on a rewritten act bank";
-    if r.k > 0 & MUTANT != 4 then
-      alias o: slot[r.old_slot] do
-        assert o.st = S_OWNED & o.written "restart preload from a released slot";
-        assert o.job = r.job & o.b = r.b & o.k = r.k - 1 "restart preload holds another chunk";
-        r.pre_bad := o.bad;
-      end;
-    end;
-    r.st := BC_COMPUTE;
-  end;
+  take(pick_slot());
+  start_ready();
 end;
 
 -- Only the oldest block-chunk drains. Its predecessor was decided within 6
--- cycles of its last psum, long before this drain. The array stalls until the
--- new slot is free.
+-- cycles of its last psum, long before this drain. At its last step the
+-- sequencer picks the abandoned block-chunk, or else takes a new one if the
+-- job and a free slot are there.
 ruleset fault: boolean do
   rule "block-chunk drains"
     bc_count > 0 & bc[0].st = BC_COMPUTE
-    & (bc[0].claimed | slot[bc[0].new_slot].st = S_FREE)
   ==>
   begin
     alias r: bc[0] do
-      if !r.claimed then
-        slot[r.new_slot].st := S_OWNED;
-        r.claimed := true;
-      end;
       alias n: slot[r.new_slot] do
         assert n.st = S_OWNED "drain into a slot that is not owned";
         n.written := true;
@@ -562,6 +565,17 @@ ruleset fault: boolean do
       r.faulty := fault;
       r.st := BC_WINDOW;
     end;
+
+    if bc_count = 2 then
+      assert bc[1].st = BC_WAIT "second block-chunk computes during a drain";
+      if MUTANT != 4 then
+        preload(bc[1]);
+      end;
+      bc[1].st := BC_HELD;
+    elsif may_take() then
+      take(pick_slot());
+    end;
+    start_ready();
   end;
 end;
 
@@ -580,6 +594,10 @@ begin
         slot[r.new_slot].st := S_FINAL;
         resq[resq_count] := r.new_slot;
         resq_count := resq_count + 1;
+      end;
+      -- The block's entry is dead until its next job takes a slot for it.
+      if cur_slot[r.b] = r.new_slot then
+        undefine cur_slot[r.b];
       end;
     end;
   end;
@@ -600,15 +618,31 @@ rule "window closes flagged, replay"
 begin
   alias r: bc[0] do
     r.replays := r.replays + 1;
-    r.st := BC_WAIT;
     undefine r.faulty;
-    if MUTANT = 1 then
-      release_banks(r);
-    end;
     if MUTANT = 2 & r.k = r.shape.chunks - 1 then
       slot[r.new_slot].st := S_FINAL;
       resq[resq_count] := r.new_slot;
       resq_count := resq_count + 1;
+    end;
+
+    -- The rerun preloads from its old slot and computes with its held banks.
+    -- Nothing else can change these meanwhile, so it starts with the decision.
+    assert wbank[r.wbank].st = B_READY & wbank[r.wbank].job = r.job & wbank[r.wbank].k = r.k "rerun on a rewritten weight bank";
+    assert abank[r.abank].st = B_READY & abank[r.abank].job = r.job & abank[r.abank].k = r.k & abank[r.abank].b = r.b "rerun on a rewritten act bank";
+    if r.k > 0 then
+      alias o: slot[r.old_slot] do
+        assert o.st = S_OWNED & o.written "rerun preload from a released slot";
+        assert o.job = r.job & o.b = r.b & o.k = r.k - 1 "rerun preload holds another chunk";
+        r.pre_bad := o.bad;
+      end;
+    end;
+    r.st := BC_COMPUTE;
+
+    if MUTANT = 1 then
+      release_banks(r);
+    end;
+    if MUTANT = 6 & r.k > 0 then
+      release_slot(r.old_slot);
     end;
   end;
   if bc_count = 2 then
@@ -680,7 +714,7 @@ begin
     assert resq[0] = s "result queue head differs";
     undefine slot[s];
     slot[s].st := S_FREE;
-    for i: 0..2*MAX_B-1 do
+    for i: 0..SLOTS-1 do
       if i + 1 < resq_count then
         resq[i] := resq[i + 1];
       else
@@ -728,11 +762,8 @@ begin
   fill_wbank := 0;
   fill_abank := 0;
 
-  sched_valid := false;
-  undefine sched_job;
-  undefine sched_k;
-  undefine sched_b;
-  undefine sched_shape;
+  sched_k := 0;
+  sched_b := 0;
   use_wbank := 0;
   use_abank := 0;
   undefine cur_slot;
@@ -776,7 +807,7 @@ end;
 
 invariant "every bank in use holds its own chunk"
   forall i: 0..1 do
-    i >= bc_count |
+    i >= bc_count | !bc[i].started |
     (wbank[bc[i].wbank].st = B_READY & wbank[bc[i].wbank].job = bc[i].job & wbank[bc[i].wbank].k = bc[i].k
      & abank[bc[i].abank].st = B_READY & abank[bc[i].abank].job = bc[i].job & abank[bc[i].abank].k = bc[i].k
      & abank[bc[i].abank].b = bc[i].b)
@@ -785,13 +816,26 @@ invariant "every bank in use holds its own chunk"
 invariant "slots of open block-chunks are owned"
   forall i: 0..1 do
     i >= bc_count |
-    ((!bc[i].claimed | slot[bc[i].new_slot].st = S_OWNED) & (bc[i].k = 0 | slot[bc[i].old_slot].st = S_OWNED))
+    (slot[bc[i].new_slot].st = S_OWNED & (bc[i].k = 0 | slot[bc[i].old_slot].st = S_OWNED))
   end;
+
+invariant "every slot in use holds its own block-chunk"
+  (forall i: 0..1 do
+     i >= bc_count |
+     (slot[bc[i].new_slot].job = bc[i].job & slot[bc[i].new_slot].b = bc[i].b & slot[bc[i].new_slot].k = bc[i].k
+      & (bc[i].k = 0
+         | (slot[bc[i].old_slot].written & slot[bc[i].old_slot].job = bc[i].job
+            & slot[bc[i].old_slot].b = bc[i].b & slot[bc[i].old_slot].k + 1 = bc[i].k)))
+   end)
+  & (forall i: 0..SLOTS-1 do i >= resq_count | slot[resq[i]].st = S_FINAL end);
 
 invariant "final slots wait in the result queue"
   forall s: slot_t do
-    slot[s].st != S_FINAL | exists i: 0..2*MAX_B-1 do i < resq_count & resq[i] = s end
+    slot[s].st != S_FINAL | exists i: 0..SLOTS-1 do i < resq_count & resq[i] = s end
   end;
+
+invariant "every slot is free once the last result has left"
+  !CHECK_LEAK | !all_done() | forall s: slot_t do slot[s].st = S_FREE end;
 
 liveness "the source's jobs all complete" !CHECK_LIVENESS | all_done();
 
@@ -809,10 +853,10 @@ cover "two-block pass half closed, next weight chunk for its bank at the port"
   end;
 
 cover "rerun pending while an ACT packet waits"
-  bc_count > 0 & bc[0].st = BC_WAIT & port_valid & port.kind = PK_ACT;
+  bc_count > 0 & bc[0].st = BC_COMPUTE & bc[0].replays > 0 & port_valid & port.kind = PK_ACT;
 
 cover "last chunk flagged, result unit busy, next job's data at the port"
-  bc_count > 0 & bc[0].st = BC_WAIT & bc[0].k = bc[0].shape.chunks - 1
+  bc_count > 0 & bc[0].st = BC_COMPUTE & bc[0].replays > 0 & bc[0].k = bc[0].shape.chunks - 1
   & out_count > 0 & port_holds_next_job_data(bc[0].job);
 
 cover "abandoned block-chunk of the next job"
@@ -821,5 +865,21 @@ cover "abandoned block-chunk of the next job"
 cover "limit 0 window flagged"
   bc_count > 0 & bc[0].st = BC_WINDOW & bc[0].faulty & bc[0].shape.limit = 0;
 
-cover "drain waits for a final slot to be sent"
-  bc_count > 0 & bc[0].st = BC_COMPUTE & !bc[0].claimed & slot[bc[0].new_slot].st = S_FINAL;
+cover "block-chunk waits for a free slot while a final slot waits to be sent"
+  jobq_count > 0 & (bc_count = 0 | (bc_count = 1 & bc[0].st = BC_WINDOW))
+  & !slot_free() & resq_count > 0;
+
+cover "block-chunk taken before its data"
+  exists i: 0..1 do
+    i < bc_count & bc[i].st = BC_HELD & abank[bc[i].abank].st != B_READY
+  end;
+
+cover "abandoned block-chunk that had not started"
+  bc_count = 2 & bc[1].st = BC_WAIT & !bc[1].started;
+
+cover "JOB header of job n+2 taken while the last block-chunk of job n waits for data"
+  exists i: 0..1 do
+    i < bc_count & bc[i].st = BC_HELD & abank[bc[i].abank].st != B_READY
+    & bc[i].k = bc[i].shape.chunks - 1 & bc[i].b = bc[i].shape.blocks - 1
+    & exists q: 0..1 do q < jobq_count & jobq[q].job > bc[i].job + 1 end
+  end;

@@ -77,7 +77,7 @@ Other targets:
 |---|---|
 | `make signoff` | rebuilds every level to GDS, runs sign-off on each and the own checks (hours) |
 | `make handoff` | copies GDS, LEF, netlists, Liberty, SPEF, SDC and the slicing report into `build/handoff` |
-| `make model` | runs the Murphi models (about 8 minutes, outside CI) |
+| `make model` | runs the Murphi models (about 10 minutes on 4 threads, outside CI) |
 | `make tile-sim`, `make bench` | the tile unit testbench, and the top-level testbench outside sign-off |
 | `make flat-timing` | flat timing of both levels' sign-off netlists and parasitics |
 
@@ -88,9 +88,6 @@ its figure and reason. The larger ones:
 
 - The top is placed, not routed, so the top's full sign-off run, flat timing,
   the top scan flush and `make signoff` do not complete yet.
-- The psum-slot pool and the job-queue timing of the sequencer RTL differ from
-  the Murphi models, which checked two fixed slots per block. The testbench
-  covers the RTL's behaviour, and the models are to be brought up to it.
 - The locked planned sizes (44,000 cells for the tile, 28,000 for the top)
   are twice the requirements' estimates of 22,000 and 14,000. The size check
   therefore allows more than the requirements intend. The synthesized counts
