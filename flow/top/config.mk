@@ -82,6 +82,12 @@ export SKIP_REPORT_METRICS = 1
 
 # ROUTING
 export OR_SEED = 7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+# Global routing has not reached zero overflow on this floorplan (runs/neva_mac_route.rst).
+# It stops after ten extra rounds and hands the rest to the detailed router, whose own
+# rounds are capped so that a run ends with its violations counted.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINAL
 # The fakeregfile has no layout, and the tile's layout comes from its own run.

@@ -1,0 +1,8 @@
+# ROUTING CAPACITY
+# Over the tiles only M6 and M7 are free, and M6 carries the 512 fill bits, the result bus and
+# the west tiles' buses to the spine. With the platform's 25% reduction on every layer the west
+# half kept about 4,400 gcell overflows after 20 extra rounds, and 2,800 with M6 and M7 at 5%.
+# M6 and M7 hold no cell pins here, so they keep all their tracks, and the lower layers keep
+# more than the platform gives them.
+set_global_routing_layer_adjustment M2-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.0
