@@ -88,6 +88,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # rounds are capped so that a run ends with its violations counted.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 20
+# The incremental global route after repair took over 20 minutes taking the tree's
+# non-default rules off clock nets one at a time, so the repair after global route is
+# skipped. Setup and hold were repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINAL
 # The fakeregfile has no layout, and the tile's layout comes from its own run.
