@@ -6,3 +6,16 @@
 # more than the platform gives them.
 set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.0
+
+# INCREMENTAL ROUTES
+# The flow's incremental global routes after power recovery carry no -allow_congestion, so
+# they stop on the overflow that the first route leaves (GRT-0116). They take the flag here.
+if {[info commands ::flow_global_route] eq ""} {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::flow_global_route {*}$args
+  }
+}
