@@ -8,13 +8,15 @@ set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.0
 
 # INCREMENTAL ROUTES
-# The flow's incremental global routes after power recovery carry no -allow_congestion, so
-# they stop on the overflow that the first route leaves (GRT-0116). They take the flag here.
+# With the repair after global routing skipped and no power recovery, nothing changes between
+# the flow's incremental start and end. The end stops on the overflow left for the detailed
+# router (GRT-0116), or with -allow_congestion drops the routes (EST-0005), so both are skipped.
 if {[info commands ::flow_global_route] eq ""} {
   rename ::global_route ::flow_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      utl::info FLW 965 "Skipped global_route $args: no net has changed since the full route."
+      return
     }
     ::flow_global_route {*}$args
   }
