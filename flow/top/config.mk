@@ -92,6 +92,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # non-default rules off clock nets one at a time, so the repair after global route is
 # skipped. Setup and hold were repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules. Antenna repair after a route that left overflow dropped the
+# global routes (EST-0005 on the next parasitics estimate), so it is skipped.
+export SKIP_ANTENNA_REPAIR = 1
 
 # FINAL
 # The fakeregfile has no layout, and the tile's layout comes from its own run.
