@@ -11,7 +11,7 @@ CHECKS_TOP_DB ?= $(or $(lastword $(wildcard $(addprefix $(CHECKS_TOP_RESULTS)/,$
 
 # Flat timing reads the sign-off runs' netlists and parasitics. The top's full run may go to either folder.
 FLAT_DIR := $(CHECKS_DIR)/flat
-FLAT_TILE_RUN ?= build/signoff/mac_tile_full
+FLAT_TILE_RUN ?= $(firstword $(wildcard build/signoff/mac_tile_full) build/signoff/mac_tile)
 FLAT_TOP_RUN ?= $(firstword $(wildcard build/signoff/neva_mac_full) build/signoff/neva_mac)
 FLAT_THREADS ?= 4
 FLAT_STA = sta -no_init -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl
