@@ -274,10 +274,19 @@ Verification
   gives the result beats and error outputs. It generates the directed cases in
   ``tests/cases/``.
 * The tile has a unit testbench, ``tb/mac_tile_tb.sv``, for the checker cases
-  of the design review and the drain and preload timing.
+  of the design review and the drain and preload timing. The tile's sign-off
+  runs it beside the top bench, because the top never shows ``psum_valid``
+  on its own or a rerun's preload drain.
 * The protocol has two Murphi models (``make model``), described in the
   protocol document.
 * Project scripts cover the checks that sign-off does not make: utilization,
   outline and channels, SLVT share (at most 28% of cells), sliced-register
   placement, scan chain flush, a four-state reset simulation, and flat timing
   across the hierarchy.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5408679, once both levels had their clock trees
+and the tile its sign-off. From then on a change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, named in its commit message.

@@ -89,6 +89,47 @@ routing overflow, DRC the router's violations. Area is the die area.
      - see ``flow/top/die_area.tcl``
      - ``make top-timing`` (worst path res_ready to res_data)
 
-The tile's sign-off run (``signoff run signoff/mac_tile.toml``) read 0 DRC
-violations, LVS pass, 0.38% IR drop against 0.8%, and 11.3 mW on the
-workload (run 3). Its failing items are listed in ``signoff/pending``.
+   * - tile, rebuilt from a clean checkout by ``make signoff``
+     - mac_tile
+     - GDS, sign-off PASS (27 checks)
+     - +16.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 5,263
+     - runs/signoff.csv
+   * - top, placement with the fill gates beside the port
+     - neva_mac
+     - detailed placement
+     - -1.5
+     - -2.6
+     - -25.6 (ideal clock, before hold repair)
+     - n/a
+     - n/a
+     - 64,012
+     - ``make top-timing``
+   * - top, tree with early gates delayed and SRAMs a level up
+     - neva_mac
+     - clock tree and repair
+     - +2.2
+     - 0
+     - +14.0 (placement parasitics)
+     - n/a
+     - n/a
+     - 64,012
+     - neva_mac_cts.rst
+   * - top, global route, M6 and M7 unreduced
+     - neva_mac
+     - global route
+     - not reported
+     - not reported
+     - not reported
+     - 157
+     - n/a
+     - 64,012
+     - neva_mac_route.rst
+
+The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
+violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the
+workload, and passes every check.

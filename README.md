@@ -12,26 +12,29 @@ stage for the vector unit's return bus.
 
 <img src="runs/neva_mac_placed.png" width="480" alt="neva_mac placed: eight tiles around the SRAM spine">
 
-**Status: not signed off.** Both levels are built at full size. The tile is
-routed to GDS and its sign-off run passes timing, DRC, LVS and IR drop with
-the items in `signoff/pending` still open. The top is placed, not routed.
+**Status: not signed off.** Both levels are built at full size. The tile
+passes sign-off (`SIGNOFF PASS mac_tile`, 27 checks, from a clean checkout by
+`make signoff`). The top has its clock tree and global route; its detailed
+route and sign-off run are not finished. The RTL is frozen (see the
+specification, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | tile routed: setup +15.3 ps (SS), hold +13.1 ps (FF) | tile sign-off run 3, runs/mac_tile_route.rst |
-| placed timing at the trial netlist | WNS >= -47 ps | tile +32.4 ps; top +3.4 ps (hold at FF -27.9 ps before the tree and hold repair) | runs/mac_tile_placement.rst, `make top-timing` |
+| clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | tile routed: setup +16.4 ps (SS), hold +12.2 ps (FF); top after the tree: setup +2.2 ps, hold +14.0 ps (placement parasitics) | tile sign-off, runs/signoff.csv; runs/neva_mac_cts.rst |
+| placed timing at the trial netlist | WNS >= -47 ps | tile +32.4 ps; top -1.5 ps (hold at FF -25.6 ps before the tree) | runs/mac_tile_placement.rst, `make top-timing` |
 | throughput | <= 272 cycles per block | 272 | bench `workload`, signoff `bench` |
-| tile cells (ROWS = 4) | about 22,000 | 22,289 after synthesis | runs/mac_tile_placement.rst |
-| tile utilization | 58% | 58.0% (scan netlist over core) | runs/mac_tile_placement.rst |
-| SLVT share | <= 28% of cells | tile 0.3% (routed), top 3.1% (placed) | `make slvt-share` |
-| static IR drop, tile share | <= 0.8% | 0.38% | tile sign-off run 3 |
+| tile cells (ROWS = 4) | about 22,000 | 22,289 after synthesis | tile sign-off |
+| tile utilization | 58% | 58.0% (scan netlist over core), 61.4% routed | tile sign-off |
+| SLVT share | <= 28% of cells | tile 0.3% (routed), top 3.4% (placed) | `make slvt-share`, `make top-timing` |
+| static IR drop, tile share | <= 0.8% | 0.41% | tile sign-off |
 | sliced registers on slot | >= 95% | 99.7% (1,420 of 1,424, routed tile) | `make tile-slice-report` |
-| tile DRC / LVS | clean | 0 violations / pass | tile sign-off run 3 |
-| tile power (workload, TT) | none | 11.3 mW | tile sign-off run 3 |
-| mutants caught | 85% and 70% | 30 of 30, control 20 of 20 | signoff `mutants` |
-| RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff `coverage` |
+| tile DRC / LVS | clean | 0 violations / pass | tile sign-off |
+| tile power (workload, TT) | none | 11.3 mW | tile sign-off |
+| top global route overflow | 0 | 157 gcells after 10 rounds, left to the detailed router | runs/neva_mac_route.rst |
+| mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 | signoff `mutants` |
+| RTL coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | signoff `coverage` |
 
 Figures of the SRAM macros rest on their typical-only views and are
 estimates.
@@ -86,8 +89,14 @@ Other targets:
 Every item that is not met stands in `signoff/pending` or `tb/pending` with
 its figure and reason. The larger ones:
 
-- The top is placed, not routed, so the top's full sign-off run, flat timing,
-  the top scan flush and `make signoff` do not complete yet.
+- The top's detailed route, final database and sign-off run were not finished
+  when this record was written, so the top's checks, flat timing and the top
+  scan flush have no verdict yet. Its global route leaves 157 gcells of
+  overflow to the detailed router.
+- The tile's four control mutants in `psum_valid` and `step_last_q` are caught
+  only by the tile's own bench, which sign-off runs as an extra bench. At a
+  release an extra bench does not count, and the top bench cannot reach them,
+  because the top never shows `psum_valid` alone or a rerun's preload drain.
 - The locked planned sizes (44,000 cells for the tile, 28,000 for the top)
   are twice the requirements' estimates of 22,000 and 14,000. The size check
   therefore allows more than the requirements intend. The synthesized counts
