@@ -288,5 +288,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 5408679, once both levels had their clock trees
-and the tile its sign-off. From then on a change to ``rtl/`` needs a reason from a report, a
-review finding or a failing test, named in its commit message.
+and the tile its sign-off. From then on a change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, named in its commit
+message.
