@@ -34,6 +34,7 @@ specification, RTL freeze).
 | tile power (workload, TT) | none | 11.3 mW | tile sign-off |
 | top global route overflow | 0 | 157 gcells after 10 rounds, left to the detailed router | runs/neva_mac_route.rst |
 | mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 | signoff `mutants` |
+| `make signoff` from a clean checkout | every level signed off | tile SIGNOFF PASS, slice report, floorplan checks, SLVT share and reset simulation pass; top stopped before routing finished | runs/make_signoff.rst |
 | RTL coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | signoff `coverage` |
 
 Figures of the SRAM macros rest on their typical-only views and are
