@@ -53,7 +53,7 @@ tile-picture: ## mac_tile: picture of the placed tile in build/tile
 	$(PYTHON_EXE) flow/tile/save_picture.py $(TILE_WORK)/placed_boxes.tsv $(TILE_WORK)/mac_tile_placed.png
 
 tile-routed-picture: ## mac_tile: picture of the routed tile in build/tile
-	$(PYTHON_EXE) flow/tile/save_routed_picture.py $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/mac_tile_routed.png
+	$(PYTHON_EXE) flow/common/save_routed_picture.py $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/mac_tile_routed.png
 
 # VIEWS
 # Each corner is written in a session of its own.

@@ -23,7 +23,7 @@ TOP_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.
 TOP_CI_WORK := $(TOP_WORK)/ci
 TOP_CI_RESULTS := $(TOP_CI_WORK)/results/asap7/neva_mac/base
 
-.PHONY: ci-top ci-top-synth top-synth top-floorplan top-place top-cts top-route top-final top-abstract top-power-sources top-timing top-check top-picture
+.PHONY: ci-top ci-top-synth top-synth top-floorplan top-place top-cts top-route top-final top-abstract top-power-sources top-timing top-check top-picture top-routed-picture
 
 # FLOW
 ci-top-synth: ## neva_mac: synthesis alone, mac_tile a black box, for signoff --early
@@ -71,6 +71,9 @@ top-picture: ## neva_mac: picture of the placed top in runs/
 	TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE_DEF=$(TOP_WORK)/3_place.def \
 		$(TOP_OPENROAD) flow/top/write_def.tcl
 	$(PYTHON_EXE) flow/top/picture.py $(TOP_WORK)/3_place.def runs/neva_mac_placed.png $(TOP_LEFS)
+
+top-routed-picture: ## neva_mac: picture of the routed top in runs/
+	$(PYTHON_EXE) flow/common/save_routed_picture.py $(TOP_RESULTS)/6_final.gds runs/neva_mac_routed.png
 
 # CI
 # A fresh run through detailed placement on the tile's current views, then the floorplan

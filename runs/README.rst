@@ -130,6 +130,17 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 64,012
      - neva_mac_route.rst
 
+   * - top, detailed route (17 rounds) and first sign-off run
+     - neva_mac
+     - GDS, sign-off FAIL
+     - -126.8
+     - not read
+     - -105.1
+     - 157 (global)
+     - 6
+     - 64,012
+     - neva_mac_route.rst
+
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the
 workload, and passes every check.

@@ -5,7 +5,7 @@ import klayout.lay as lay
 
 gds_path, png_path = sys.argv[1], sys.argv[2]
 
-# GDS layer, colour, filled. Cells show by their M1, routing by M2 to M5.
+# GDS layer, colour, filled. Cells show by their M1, routing by M2 to M7.
 styles = [
     (100, 0xffffff, False),
     (19, 0xb0b0b0, True),
@@ -13,6 +13,8 @@ styles = [
     (30, 0x2f9e44, True),
     (40, 0xe03131, True),
     (50, 0xc9a227, True),
+    (60, 0x9c36b5, True),
+    (70, 0x1098ad, True),
 ]
 
 view = lay.LayoutView()
@@ -31,4 +33,8 @@ view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_path, 520, 1000)
+
+# 1000 pixels along the longer side of the die
+box = view.cellview(0).layout().top_cell().dbbox()
+scale = 1000 / max(box.width(), box.height())
+view.save_image(png_path, round(box.width() * scale), round(box.height() * scale))

@@ -10,13 +10,14 @@ flagged chunk from its old psums. The top (`neva_mac`) holds 14 SRAM macros,
 the fill decoder, coder, sequencer, result unit and a 513-flop pass-through
 stage for the vector unit's return bus.
 
-<img src="runs/neva_mac_placed.png" width="480" alt="neva_mac placed: eight tiles around the SRAM spine">
+<img src="runs/neva_mac_routed.png" width="480" alt="neva_mac routed: eight tiles around the SRAM spine">
 
-**Status: not signed off.** Both levels are built at full size. The tile
-passes sign-off (`SIGNOFF PASS mac_tile`, 27 checks, from a clean checkout by
-`make signoff`). The top has its clock tree and global route; its detailed
-route and sign-off run are not finished. The RTL is frozen (see the
-specification, RTL freeze).
+**Status: not signed off.** Both levels are built at full size and routed to
+GDS. The tile passes sign-off (`SIGNOFF PASS mac_tile`, 27 checks, from a
+clean checkout by `make signoff`). The top's first sign-off run fails on
+timing (setup -126.8 ps, hold -105.1 ps), slew, clock skew, IR drop and DRC;
+each item stands in `signoff/pending` with its figure. The RTL is frozen
+(see the specification, RTL freeze).
 
 ## Targets and results
 
@@ -33,6 +34,12 @@ specification, RTL freeze).
 | tile DRC / LVS | clean | 0 violations / pass | tile sign-off |
 | tile power (workload, TT) | none | 11.3 mW | tile sign-off |
 | top global route overflow | 0 | 157 gcells after 10 rounds, left to the detailed router | runs/neva_mac_route.rst |
+| top routed timing (sign-off) | setup and hold >= 0 | setup -126.8 ps (SS), hold -105.1 ps (FF) | runs/neva_mac_route.rst |
+| top DRC / LVS | clean | 6 router violations, 702 deck markers / pass | runs/neva_mac_route.rst |
+| static IR drop, top share | <= 2.2% | VDD 4.35%, VSS 5.31% | runs/neva_mac_route.rst |
+| top power (workload, TT) | none | 199.6 mW | runs/signoff.csv |
+| flat timing across the tile boundary | >= 0 | setup +111.1 ps, hold +0.2 ps (FF) | `make flat-timing` |
+| scan flush | every chain | tile 2 chains, top 16 chains, 0 mismatches | `make scan-flush` |
 | mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 | signoff `mutants` |
 | `make signoff` from a clean checkout | every level signed off | tile SIGNOFF PASS, slice report, floorplan checks, SLVT share and reset simulation pass; top stopped before routing finished | runs/make_signoff.rst |
 | RTL coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | signoff `coverage` |
@@ -90,10 +97,10 @@ Other targets:
 Every item that is not met stands in `signoff/pending` or `tb/pending` with
 its figure and reason. The larger ones:
 
-- The top's detailed route, final database and sign-off run were not finished
-  when this record was written, so the top's checks, flat timing and the top
-  scan flush have no verdict yet. Its global route leaves 157 gcells of
-  overflow to the detailed router.
+- The top misses timing after routing (setup -126.8 ps on the pass-through
+  inputs, hold -105.1 ps on port inputs and shift paths), has 687 slew
+  misses, 126 ps of port-register skew, 4.35% and 5.31% static drop and DRC
+  markers at the mesh's via stacks. No repair ran after global routing.
 - The tile's four control mutants in `psum_valid` and `step_last_q` are caught
   only by the tile's own bench, which sign-off runs as an extra bench. At a
   release an extra bench does not count, and the top bench cannot reach them,
