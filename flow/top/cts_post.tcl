@@ -138,14 +138,99 @@ report_clock_gate_arrivals
 # needs about half as many cells with them as with buffers alone.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# HOLD CELLS AT THEIR LOADS
+# Hold repair puts its cells at the driver's end of the net. On the west fill ports that left
+# an HB4 cell at the pin driving 55 um of wire to the input buffer (30 fF, 713 ps of slew,
+# 279 ps of setup missed at SS once routed). Each chain of hold cells that is new in this
+# stage is moved to the loads it serves, so that the original driver, sized for the wire or
+# driven from outside through the SDC's driving cell, keeps the long wire and the hold cells
+# drive a short one. Returns the number of cells moved.
+proc hold_cell_p {inst} {
+  return [expr {[string match hold* [$inst getName]] && ![dict exists $::hold_before [$inst getName]]}]
+}
+proc single_sink {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+proc hold_chain_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc move_hold_chains_to_loads {min_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {![hold_cell_p $inst]} continue
+    # A chain starts at a hold cell whose driver is not a new hold cell.
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    if {$input eq "" || $input eq "NULL"} continue
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL" && [hold_cell_p [$driver getInst]]} continue
+    set chain [list $inst]
+    set net [hold_chain_output $inst]
+    while {$net ne "NULL"} {
+      set sinks [single_sink $net]
+      if {[llength $sinks] == 1 && [hold_cell_p [[lindex $sinks 0] getInst]]} {
+        set inst [[lindex $sinks 0] getInst]
+        lappend chain $inst
+        set net [hold_chain_output $inst]
+      } else {
+        break
+      }
+    }
+    if {$net eq "NULL"} continue
+    set sinks [single_sink $net]
+    if {![llength $sinks]} continue
+    set sx 0
+    set sy 0
+    foreach sink $sinks {
+      set box [[$sink getInst] getBBox]
+      incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set sx [expr {$sx / [llength $sinks]}]
+    set sy [expr {$sy / [llength $sinks]}]
+    lassign [[lindex $chain 0] getLocation] hx hy
+    if {abs($sx - $hx) + abs($sy - $hy) < $min_um * $dbu} continue
+    incr chains
+    foreach cell $chain {
+      $cell setLocation $sx $sy
+      $cell setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  utl::info FLW 967 "Moved $moved hold cells in $chains chains to their loads."
+  return $moved
+}
+
 # Every fill, result and pass-through input needs hold delay against a zero external minimum,
-# as does each shift path, which is more than the default share of buffers allows.
+# as does each shift path, which is more than the default share of buffers allows. Hold cells
+# are moved to their loads and the repair runs again over the shorter nets' estimates.
+set ::hold_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} { dict set ::hold_before [$inst getName] 1 }
+}
 repair_timing_helper -max_buffer_percent 40
+move_hold_chains_to_loads 10
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper -max_buffer_percent 40
+move_hold_chains_to_loads 10
+detailed_placement
+estimate_parasitics -placement
 
 # SLEW AFTER HOLD REPAIR
-# A hold cell lands at the driver's end of its net. On the pass-through inputs that left an
-# HB4 cell driving the 100 um from the north pins to the register row: 557 ps of slew and a
-# 127 ps setup miss once routed. Slew and load are repaired again over the new cells.
+# Slew and load are repaired again over the moved and new cells.
 repair_design
 detailed_placement
 estimate_parasitics -placement
