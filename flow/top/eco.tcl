@@ -1,6 +1,6 @@
 # ECO ON THE ROUTED TOP
 # Repairs slew, load, hold and setup on the routed database with parasitics extracted from its
-# wires, places only the new and resized cells, builds the grid again and routes the design
+# wires, places only the new and resized cells and routes the design
 # again. The flow repairs with placement parasitics after the tree and skips repair after global
 # routing (config.mk), so what the real wires add is mended here. Input: the base variant's
 # routed database, copied to 5_0_routed.odb and .sdc by the make target. Output: 5_route.odb
@@ -124,8 +124,18 @@ if {$clock_buffers} {
 # REPAIR
 # Slew and load first, since a slow edge also costs setup; then hold, whose cells go at the
 # loads; then setup, which may not break hold again.
+# The first ECO run left new hold cells at the west pins driving the wire to their loads: the
+# repair saw no parasitics on the nets it made, and setup fell to -701.5 ps once routed. The new
+# chains now go to their loads, where their nets are short, and the original driver keeps the
+# extracted wire.
+source $::env(TOP_FLOW)/hold_cells.tcl
+set ::hold_before {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} { dict set ::hold_before [$inst getName] 1 }
+}
 repair_design
 repair_timing -hold -hold_margin $eco_margin_hold -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
+move_hold_chains_to_loads 10
 repair_timing -setup -setup_margin $eco_margin_setup -skip_pin_swap
 
 # PLACEMENT OF THE CHANGED CELLS
@@ -175,17 +185,9 @@ foreach net [$block getNets] {
 }
 utl::info FLW 992 "ECO: [dict size $touched] nets touched by the repair; $destroyed nets' wires removed."
 # GRID
-# The grid is built again from the flow's grid script before routing, so that a change to the
-# grid reaches the routed design with its placement kept. It gives the same grid where the
-# script has not changed.
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-}
-source $::env(PDN_TCL)
-pdngen
-global_connect
+# The base run's grid stays. Built again from the grid script on the routed database, it left
+# two M8 pieces at the die's edges unconnected, and the final report's connectivity check
+# stopped on them (PSM-0069).
 
 source $::env(TOP_FLOW)/pre_global_route.tcl
 pin_access

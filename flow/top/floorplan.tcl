@@ -25,13 +25,41 @@ proc on_track {grid value} {
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
 
-# Spread names evenly from first to last along one edge, each on a track.
+# STACK BANDS
+# The first pair of core M5 straps lies 0.5 to 0.82 um from the west edge, and the grid
+# script's M5-to-M8 stacks on it put an M6 pad (0.51 um tall) at each M8 strap, every 6.48 um
+# from 2.0 um. With fill pins on every third M6 track, the detailed router left spacings and
+# shorts between VSS and fill and result pins beside four such pads (third routed run). No west
+# pin lies on a track within 0.25 um of a pad.
+set ::west_bands {}
+for {set centre 2.0} {$centre < 215.0} {set centre [expr {$centre + 6.48}]} {
+  lappend ::west_bands [list [expr {$centre - 0.26 - 0.25}] [expr {$centre + 0.26 + 0.25}]]
+}
+proc in_west_band {value} {
+  foreach band $::west_bands {
+    if {$value >= [lindex $band 0] && $value <= [lindex $band 1]} { return 1 }
+  }
+  return 0
+}
+
+# Spread names evenly from first to last along one edge, each on a track; on the west edge the
+# tracks in the stack bands are left out.
 proc spread_pins {names layer edge first last grid} {
   set count [llength $names]
-  set step [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0}]
+  set tracks {}
+  set offset [lindex $grid 0]
+  set pitch [lindex $grid 1]
+  for {set along [on_track $grid $first]} {$along <= $last + 1e-6} {set along [expr {$along + $pitch}]} {
+    if {$edge eq "west" && [in_west_band $along]} continue
+    lappend tracks $along
+  }
+  if {[llength $tracks] < $count} {
+    utl::error FLW 921 "Only [llength $tracks] tracks for [llength $names] pins on the $edge edge."
+  }
+  set step [expr {$count > 1 ? double([llength $tracks] - 1) / ($count - 1) : 0}]
   set index 0
   foreach name $names {
-    set along [on_track $grid [expr {$first + $index * $step}]]
+    set along [lindex $tracks [expr {round($index * $step)}]]
     switch $edge {
       west  { set location [list 0 $along] }
       north { set location [list $along $::die_height] }
