@@ -50,3 +50,52 @@ to crash the detailed router on the working build, and the commits after it
 changed the grid script and took the ECO out of the chain. So the top has no
 sign-off verdict from a clean checkout yet, and the project's checks did not
 run in this pass.
+
+Third pass, commit 553531a
+--------------------------
+
+``make signoff TOP_CORES=7`` ran in a fresh clone with an empty build folder
+and went through to the end (09:17 to 11:42 UTC, on seven cores beside other
+runs). It rebuilt both levels to GDS and ran the sign-off command and the
+project's checks on each. The tile:
+
+.. code-block:: text
+
+   SIGNOFF PASS mac_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its ``record`` check found the figures equal to ``runs/signoff.csv`` again.
+The top (third routed run; the same clock-tree database, byte for byte, as
+the working build's run on eight cores):
+
+.. code-block:: text
+
+   FAIL  drc          M6.AUX.3 twice at (0.54, 131.36) and (0.59, 131.36) um
+   FAIL  lvs          1 short: VSS to fill_data[409] to res_data[152]
+   FAIL  record       setup, hold and wire length moved from the second run's record
+   SIGNOFF FAIL neva_mac (not signed off): 22 passed; failed: drc, lvs, record;
+     open: routing, ir, slack, clocks, electrical
+   figures: cell_area_um2=3762.4 wire_length_um=5.6642e+05 power_mw=198.17
+     setup_slack_ns=-0.062922 hold_slack_ns=-0.082363 timed_endpoints=26986
+
+The DRC and LVS failures are the two M6 shorts at the west edge described in
+``runs/neva_mac_route.rst``; they now have pending rows. The record was renewed
+afterwards from the working build of the same run (``--only slack,routing
+--record``). The project's checks in the same pass:
+
+.. code-block:: text
+
+   SLICE REPORT PASS                  (1,422 of 1,424 sliced registers within one row, 99.9%)
+   tile floorplan check               every item ok
+   44 passed, 0 failed                (top floorplan check)
+   SLVT SHARE PASS: 0.31% SLVT (72 of 23593 cells), at most 28%
+   SLVT SHARE PASS: 3.77% SLVT (960 of 25455 cells), at most 28%
+   RESET XCHECK PASS: 111 checks over two resets of 4 edges
+   SCAN FLUSH PASS: 2 chains, 1738 shift cycles at 5.0 ns
+   SCAN FLUSH PASS: 16 chains, 2408 shift cycles at 5.0 ns
+   FLAT TIMING FAIL: 0 of 4 mode and corner runs passed
+     func SS: setup WNS -62.9 ps, hold WNS -102.8 ps; func FF: hold WNS -92.1 ps
+
+Flat timing fails on top-level paths only; across the tile boundary it reads
+setup +143.3 ps into and +538.6 ps out of the tiles at SS, and hold +13.6 ps
+into and +23.0 ps out of them at FF. So ``make signoff`` now takes every level
+from a clean checkout to a verdict: the tile is signed off, the top is not.

@@ -196,3 +196,65 @@ straps over the pin centres) before any grid change here can meet it.
 
 .. image:: neva_mac_routed.png
    :width: 480
+
+Third routed run
+----------------
+
+Two changes from the second run (commit 553531a), rebuilt from the floorplan
+on eight threads:
+
+* The grid's core M5 straps are back at 0.564 um, inside the west strip's rows,
+  with the five-row stacks.
+* Hold cells go to their loads. The tree stage moves each chain of new hold
+  cells to the loads it serves, and then repairs a second time
+  (``flow/top/hold_cells.tcl``). The original driver keeps the long wire:
+  an input port's wire is driven from outside, through the SDC's driving cell.
+  Tree-stage log: 1,449 hold cells, 989 of them moved, in 983 chains. The
+  second repair found no setup miss, and 43 hold endpoints took 51 cells more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - second run
+     - third run
+   * - global route overflow (gcells), slack at global route
+     - 52, -280.2 ps
+     - 4, -37.1 ps
+   * - detailed route violations
+     - 1
+     - 5 (4 on M6 at the west edge, 1 M2 at u_tile0)
+   * - wire length
+     - 582,410 um
+     - 566,424 um
+   * - sign-off setup at SS, hold at FF
+     - -279.2 ps, -39.2 ps
+     - -62.9 ps, -82.4 ps
+   * - static drop VDD, VSS
+     - 5.04%, 29.8%
+     - 5.00%, 6.05%
+
+The sign-off run reads ``SIGNOFF FAIL`` (22 checks pass; drc, lvs and record
+fail; routing, ir, slack, clocks and electrical are open). The clean-checkout
+run of the same commit gives the same verdict and figures
+(``runs/make_signoff.rst``). What it shows:
+
+* West edge. The stacks on the first M5 pair put a 0.51 um M6 pad 0.5 um
+  from the edge every 6.48 um. West pins lay on every third M6 track right
+  up to the pads, and the router left two spacings and two shorts there (VSS
+  to fill_data[409] and res_data[152]). LVS and DRC (M6.AUX.3) fail on them.
+  Since commit de018ef the floorplan script keeps each west pin 0.25 um clear
+  of a pad. Its floorplan gives a closest gap of 0.24 um, where this run's
+  pins overlapped the pads by up to 0.27 um. That run has not been routed.
+* Hold at FF, -82.4 ps: fill_data into the act staging registers. The act
+  gate's tree has a 140 um net, from a branch buffer that the legalizer put
+  in the column channel at (58.9, 136.1) to seven leaf buffers near the spine
+  at (150, 180). Routed, that net costs 131 ps at FF, against the estimate
+  the tree stage used. So the act staging registers are clocked about 100 ps
+  after the registers' mean (port-register skew 98.3 ps, 50 registers over),
+  and the gate delay that the tree stage added to bring them level only
+  makes it worse. A fix has to place the tree's branch buffers near their
+  sinks, or buffer such nets, before the delay is chosen. Not yet done.
+* Setup at SS, -62.9 ps, on act_word into the act buffer: the same late act
+  clock at the launch end.
+* Slew: 113 pins over at SS (653 in the second run), worst 579 ps.

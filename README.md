@@ -13,13 +13,14 @@ stage for the vector unit's return bus.
 <img src="runs/neva_mac_routed.png" width="480" alt="neva_mac routed: eight tiles around the SRAM spine">
 
 **Status: not signed off.** Both levels are built at full size and routed to
-GDS. The tile passes sign-off (`SIGNOFF PASS mac_tile`, 27 checks, from a
-clean checkout by `make signoff`). The top's second routed run reads
-`SIGNOFF OPEN` (24 checks pass, DRC, LVS, equivalence with the synthesized
-netlist and with the RTL, gate-level simulation and levels among them): it
-fails on timing (setup -279.2 ps, hold -39.2 ps), slew, clock skew and slew,
-IR drop and one router spacing, each listed in `signoff/pending` with its
-figure. The RTL is
+GDS, and `make signoff` takes both from a clean checkout to a verdict
+(runs/make_signoff.rst, third pass). The tile passes sign-off
+(`SIGNOFF PASS mac_tile`, 27 checks). The top's third routed run reads
+`SIGNOFF FAIL` (22 checks pass, equivalence with the synthesized netlist and
+with the RTL, gate-level simulation and levels among them): two M6 shorts at
+the west edge fail LVS and DRC, and timing (setup -62.9 ps, hold -82.4 ps),
+slew, clock skew and slew, and IR drop are open, each listed in
+`signoff/pending` with its figure. The RTL is
 frozen (see the specification, RTL freeze).
 
 ## Targets and results
@@ -31,20 +32,20 @@ frozen (see the specification, RTL freeze).
 | throughput | <= 272 cycles per block | 272 | bench `workload`, signoff `bench` |
 | tile cells (ROWS = 4) | about 22,000 | 22,289 after synthesis | tile sign-off |
 | tile utilization | 58% | 58.0% (scan netlist over core), 61.4% routed | tile sign-off |
-| SLVT share | <= 28% of cells | tile 0.3% (routed), top 3.1% (second routed run) | `make slvt-share` |
+| SLVT share | <= 28% of cells | tile 0.3% (routed), top 3.8% (third routed run) | `make slvt-share` |
 | static IR drop, tile share | <= 0.8% | 0.41% | tile sign-off |
 | sliced registers on slot | >= 95% | 99.7% (1,420 of 1,424, routed tile) | `make tile-slice-report` |
 | tile DRC / LVS | clean | 0 violations / pass | tile sign-off |
 | tile power (workload, TT) | none | 11.3 mW | tile sign-off |
-| top global route overflow | 0 | 52 gcells after 10 rounds, left to the detailed router (second routed run) | runs/neva_mac_route.rst |
-| top routed timing (sign-off) | setup and hold >= 0 | setup -279.2 ps (SS), hold -39.2 ps (FF), second routed run | runs/neva_mac_route.rst, runs/signoff.csv |
-| top DRC / LVS | clean | deck: pass (no class beyond a stock block's); LVS pass; 1 router spacing (second routed run) | runs/neva_mac_route.rst |
-| static IR drop, top share | <= 2.2% | VDD 5.04%, VSS 29.8% (west strip; grid fixed in the script, not yet routed) | runs/neva_mac_route.rst |
-| top power (workload, TT) | none | 199.6 mW | runs/signoff.csv |
-| flat timing across the tile boundary | >= 0 | setup +137.0 ps (SS), hold +12.9 ps (FF), both modes; top-level paths fail as in sign-off (second routed run) | `make flat-timing` |
-| scan flush | every chain | tile 2 chains, top 16 chains (second routed run, 2,408 shift cycles), 0 mismatches | `make scan-flush` |
+| top global route overflow | 0 | 4 gcells after 10 rounds, left to the detailed router (third routed run) | runs/neva_mac_route.rst |
+| top routed timing (sign-off) | setup and hold >= 0 | setup -62.9 ps (SS), hold -82.4 ps (FF), third routed run | runs/neva_mac_route.rst, runs/signoff.csv |
+| top DRC / LVS | clean | third routed run: 2 M6 shorts at the west edge fail LVS and the deck (M6.AUX.3), 5 router violations; the second run passed both with 1 router spacing | runs/neva_mac_route.rst |
+| static IR drop, top share | <= 2.2% | VDD 5.00%, VSS 6.05% (third routed run) | runs/neva_mac_route.rst |
+| top power (workload, TT) | none | 198.2 mW (third routed run) | runs/signoff.csv |
+| flat timing across the tile boundary | >= 0 | setup +143.3 ps (SS), hold +13.6 ps (FF); top-level paths fail as in sign-off (third routed run) | `make flat-timing`, runs/make_signoff.rst |
+| scan flush | every chain | tile 2 chains, top 16 chains (third routed run, 2,408 shift cycles), 0 mismatches | `make scan-flush` |
 | mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 | signoff `mutants` |
-| `make signoff` from a clean checkout | every level signed off | tile SIGNOFF PASS twice (figures equal to the record); top rebuilt through global route, stopped before a verdict both times | runs/make_signoff.rst |
+| `make signoff` from a clean checkout | every level signed off | third pass ran to the end: tile SIGNOFF PASS, top SIGNOFF FAIL (LVS and DRC on two west-edge shorts, timing, IR and clocks open) | runs/make_signoff.rst |
 | RTL coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | signoff `coverage` |
 
 Figures of the SRAM macros rest on their typical-only views and are
@@ -100,16 +101,20 @@ Other targets:
 Every item that is not met stands in `signoff/pending` or `tb/pending` with
 its figure and reason. The larger ones:
 
-- The top misses timing after routing (second run: setup -279.2 ps on the
-  fill inputs, where hold cells at the west pins drive the wires to the
-  staging registers; hold -39.2 ps), has 653 slew misses, 61 ps of
-  port-register skew and 185 ps of clock slew at 27 pins. The ECO stage on the
+- The top misses timing after routing (third run: setup -62.9 ps, hold
+  -82.4 ps at FF, 113 slew misses, 98 ps of port-register skew, 139 ps of
+  clock slew at 8 pins). The act staging registers are clocked about 100 ps
+  late through a 140 um net of the act gate's tree, whose branch buffer the
+  legalizer put in a column channel far from its sinks. The ECO stage on the
   routed database (`make top-eco`, runs/neva_mac_eco.rst) is not yet in the
-  chain: its first run made setup worse.
-- Static drop is over the top's 2.2% share: the tiles draw their current
-  through the middles of nine 0.12 um M5 straps (5.0% on VDD), and in the
-  second run the west strip's VSS rails missed their strap (29.8%); the grid
-  script is fixed for the latter but not yet routed.
+  chain: its first run made setup worse. Since then it moves its new hold
+  cells to their loads and keeps the base grid; it has not run again.
+- Two M6 shorts at the west edge fail LVS and the deck in the third run. The
+  floorplan script now keeps the west pins clear of the grid's stack pads
+  (commit de018ef), but that floorplan has not been routed.
+- Static drop is over the top's 2.2% share (third run: VDD 5.00%, VSS
+  6.05%). The tiles draw their current through the middles of nine 0.12 um
+  M5 straps, and the cells alone read 2.6 to 3.1% (second run).
 - The tile's four control mutants in `psum_valid` and `step_last_q` are caught
   only by the tile's own bench, which sign-off runs as an extra bench. At a
   release an extra bench does not count, and the top bench cannot reach them,
