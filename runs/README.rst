@@ -161,13 +161,9 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 5
      - 64,012
      - neva_mac_eco.rst
-
-The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
-violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the
-workload, and passes every check.
    * - top, third routed run (grid at 0.564 um, hold cells at their loads), commit 553531a, 8 threads; equal in the clean-checkout run
      - neva_mac
-     - sign-off (SIGNOFF FAIL: drc, lvs; 22 pass)
+     - sign-off (SIGNOFF FAIL: drc, lvs, record; 22 pass)
      - -62.9
      - -511.1
      - -82.4
@@ -175,3 +171,7 @@ workload, and passes every check.
      - 5
      - 64,012
      - neva_mac_route.rst, make_signoff.rst
+
+The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
+violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the
+workload, and passes every check.
