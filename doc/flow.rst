@@ -54,7 +54,11 @@ reports and GDS.
 ``make top-eco`` runs ``flow/top/eco_vt.tcl``, which swaps cells between the
 kit's flavours (SLVT, LVT, RVT):
 
-* parasitics are extracted from the routed wires and read at both corners
+* the base variant's final SPEF (the same wires) is read at both corners; no
+  extraction runs in this session, since the extractor re-encodes the nets'
+  wires in the database it reads, and a database written after it streamed to
+  a GDS without seven short M2 path segments (LVS ``gds/wires`` failed on the
+  eighth routed run's ECO variant; with the SPEF read instead, it passes)
 * on each path under the hold margin (5 ps), the data-path cell with the most
   setup slack becomes one flavour slower, if that slack is over 30 ps; a
   register may be swapped so only if each of its data inputs keeps 30 ps of
@@ -96,10 +100,11 @@ Each ECO runs last because it needs the routed wires: it repairs on the
 extraction of the real routes, which neither the tree stage nor global
 routing has.
 
-``make signoff`` reads the base variant by default. With ``TOP_ECO=1`` it
-runs ``top-eco`` after the final stage, and sign-off (``-D top_final``), the
-abstract, the power sources, the routed picture and the project's checks read
-the ECO variant. The repair ECO is never part of the chain: both of its
+``make signoff`` runs ``top-eco`` after the final stage, and sign-off
+(``-D top_final``), the abstract, the power sources, the routed picture, the
+hand-off views and the project's checks read the ECO variant. ``TOP_ECO=0``
+makes them read the base variant instead. On the eighth routed run the stage
+took sign-off from setup -109.3 ps and hold -32.0 ps to -37.0 ps and -21.6 ps. The repair ECO is never part of the chain: both of its
 complete runs made setup worse than the routed base they started from:
 
 .. list-table::

@@ -58,8 +58,9 @@ top-final: ## neva_mac: final database, SPEF and GDS with the tile's layout merg
 # (top-eco-reroute) adds and resizes cells and routes the whole design again; it is kept for
 # trials, since its runs made setup worse (record "neva_mac ECO on the routed top").
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/neva_mac/eco
-# The signed-off database, GDS and views come from the base variant unless TOP_ECO=1.
-TOP_ECO ?= 0
+# The signed-off database, GDS and views come from the ECO variant, or from the base variant
+# with TOP_ECO=0.
+TOP_ECO ?= 1
 TOP_FINAL_RESULTS := $(if $(filter 1,$(TOP_ECO)),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
 TOP_ECO_VARS = FLOW_VARIANT=eco ECO_HOLD_MARGIN_PS=5 ECO_SETUP_MARGIN_PS=0 ECO_HOLD_GUARD_PS=10 \
 	ECO_SETUP_GUARD_PS=30 ECO_VT_ROUNDS=6 ECO_SLVT_MAX_PERCENT=25
@@ -70,6 +71,7 @@ top-eco: ## neva_mac: swap cell flavours for hold and setup on the routed top, t
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_0_routed.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_0_routed.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/5_0_routed.spef
 	$(TOP_ORFS) $(TOP_ECO_VARS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
 	$(TOP_ORFS) $(TOP_ECO_VARS) do-finish do-gds
 

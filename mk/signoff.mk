@@ -8,7 +8,7 @@ signoff-tile: ## rebuild mac_tile to GDS, write its views, run sign-off on it
 	$(MAKE) tile-abstract TILE_VIEW_SOURCE=6_final
 	signoff run signoff/mac_tile.toml -j 8 --out build/signoff/mac_tile
 
-signoff-top: ## rebuild neva_mac to GDS, with the ECO stage when TOP_ECO=1, and run sign-off on it
+signoff-top: ## rebuild neva_mac to GDS with the ECO stage (TOP_ECO=0 leaves it out), and run sign-off on it
 	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-final $(if $(filter 1,$(TOP_ECO)),top-eco) top-abstract
 	signoff run signoff/neva_mac.toml -j 8 $(if $(filter 1,$(TOP_ECO)),-D top_final=$(TOP_ECO_RESULTS)) --out build/signoff/neva_mac
 
@@ -94,7 +94,7 @@ handoff: ## hand-off views of both levels into build/handoff (HANDOFF=...), chec
 
 # SCAN CHAINS
 	$(call handoff_copy,$(TILE_RESULTS)/scan_chains.tsv,mac_tile_scan_chains.tsv)
-	$(call handoff_copy,$(TOP_FINAL_RESULTS)/scan_chains.tsv,neva_mac_scan_chains.tsv)
+	$(call handoff_copy,$(TOP_RESULTS)/scan_chains.tsv,neva_mac_scan_chains.tsv)
 
 # SLICING
 # A slice report under its goal is handed off as it stands; any other failure stops here.

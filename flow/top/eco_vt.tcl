@@ -26,10 +26,14 @@ set hold_guard $::env(ECO_HOLD_GUARD_PS)
 set setup_guard $::env(ECO_SETUP_GUARD_PS)
 set rounds $::env(ECO_VT_ROUNDS)
 
-define_process_corner -ext_model_index 0 X
-set spef $::env(RESULTS_DIR)/5_4_eco_vt.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# The wires are those of the base variant, so its final SPEF serves (copied to 5_0_routed.spef
+# by the make target). No extraction runs in this session: OpenRCX re-encodes the nets' wires
+# in the database it extracts, and a database written after it streamed to a GDS that lacked
+# short M2 path segments (seven paths joined by the GDS writer, LVS gds/wires failed).
+set spef $::env(RESULTS_DIR)/5_0_routed.spef
+if {![file exists $spef]} {
+  utl::error FLW 936 "ECO: $spef is missing; the base variant's final stage writes it."
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
