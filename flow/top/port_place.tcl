@@ -59,6 +59,42 @@ proc place_in_rows {inst target_x rows {strict 1}} {
   utl::error FLW 951 "No room near [expr {$target_x / 1000.0}] um for [$inst getName]."
 }
 
+# Places inst on the free span nearest to (target_x, target_y) among rows, nearest by Manhattan
+# distance counted in sites (a row is five sites high), within max_sites. Returns 0 and leaves
+# inst unplaced without room. place_in_rows tries every row before a site aside, which put the
+# result buffer's muxes up to 16 um above or below their registers in the eighth routed run
+# (their select nets then spanned the column channel).
+proc place_near {inst target_x target_y rows max_sites} {
+  set width [[$inst getMaster] getWidth]
+  set site_width [[[lindex $rows 0] getSite] getWidth]
+  set sorted {}
+  foreach row $rows {
+    set box [$row getBBox]
+    set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}]
+    lappend sorted [list [expr {int(round(double($dy) / $site_width))}] $row]
+  }
+  set sorted [lsort -integer -index 0 $sorted]
+  for {set r 0} {$r <= $max_sites} {incr r} {
+    foreach entry $sorted {
+      lassign $entry dy_sites row
+      set d [expr {$r - $dy_sites}]
+      if {$d < 0} break
+      set row_x [lindex [$row getOrigin] 0]
+      set base [expr {round(double($target_x - $width / 2 - $row_x) / $site_width)}]
+      foreach shift [expr {$d == 0 ? 0 : [list [expr {-$d}] $d]}] {
+        set x [expr {$row_x + ($base + $shift) * $site_width}]
+        if {![free_at $row $x $width]} continue
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [lindex [$row getOrigin] 1]
+        $inst setPlacementStatus FIRM
+        lappend ::occupied([[$row getBBox] yMin]) [list $x [expr {$x + $width}]]
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc pin_centre {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -205,8 +241,11 @@ set skid_x [expr {$column_left + $column_width / 2 + 1000}]
 # the register. Left to the placer, the 560 muxes, whose inputs come from the spine along the row
 # channel, piled up where the column channel meets it: in the seventh routed run 88 of the 89
 # router violations left after ten passes lay in the 20 x 10 um there.
-proc place_data_cone {flop x rows} {
+proc place_data_cone {flop rows} {
   set placed 0
+  set flop_box [$flop getBBox]
+  set x [expr {([$flop_box xMin] + [$flop_box xMax]) / 2}]
+  set y [expr {([$flop_box yMin] + [$flop_box yMax]) / 2}]
   set net [[$flop findITerm D] getNet]
   set front [list $net]
   for {set depth 0} {$depth < 2 && [llength $front]} {incr depth} {
@@ -225,7 +264,7 @@ proc place_data_cone {flop x rows} {
       }
       if {$loads != 1} continue
       # Where the channel is full near the register, the cell stays with the placer.
-      if {![place_in_rows $inst $x $rows 0]} {
+      if {![place_near $inst $x $y $rows 200]} {
         incr ::result_left
         continue
       }
@@ -272,13 +311,11 @@ foreach inst [$block getInsts] {
   place_in_rows $inst $head_x $valid_rows
   incr result_flops
 }
-# The data logic follows once every register has its place, in the nearest rows with room.
+# The data logic follows once every register has its place, on the nearest free sites around
+# its register, within 200 sites (10.8 um) by Manhattan distance.
 foreach cone $result_cones {
   lassign $cone flop x pin_y
-  set nearest [lmap entry [lrange [lsort -integer -index 0 [lmap row $column_rows {
-    list [expr {abs(([[$row getBBox] yMin] + [[$row getBBox] yMax]) / 2 - $pin_y)}] $row
-  }]] 0 119] {lindex $entry 1}]
-  incr result_muxes [place_data_cone $flop $x $nearest]
+  incr result_muxes [place_data_cone $flop $column_rows]
 }
 utl::info FLW 975 "Placed $result_flops result buffer registers and $result_muxes cells of their data logic in the west column channel; $::result_left data cells found no room there."
 
