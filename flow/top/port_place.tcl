@@ -151,6 +151,8 @@ if {[llength $::channel_rows] < 8} {
   utl::error FLW 950 "The row channel has [llength $::channel_rows] rows, fewer than eight."
 }
 set ::channel_rows [lmap entry [lsort -integer -index 0 $::channel_rows] {lindex $entry 1}]
+set ::north_rows [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $::channel_rows]
+set ::south_rows [lreverse $::north_rows]
 
 # PLACEMENT
 set placed 0
@@ -343,7 +345,10 @@ foreach bterm [$block getBTerms] {
   if {$buffer eq ""} continue
   lassign [pin_centre $bterm] pin_x pin_y
   if {[string match pt_* [$bterm getName]]} {
-    place_in_rows $buffer $pin_x $::channel_rows
+    # The flops fill the channel's middle rows, so each bit's pin buffer goes to the channel
+    # edge on its pin's side: stacked over the flop, the bus's via stacks crowded the middle rows
+    # and the router left its last violations there.
+    place_in_rows $buffer $pin_x [expr {[string match pt_in_* [$bterm getName]] ? $::north_rows : $::south_rows}]
     incr channel_buffers
     continue
   }
