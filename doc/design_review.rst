@@ -600,14 +600,27 @@ Status
 * V3: partly fixed. A refused ``replace_cell`` stops the stage with
   FLW-0948 or FLW-0949. A missing flavour still skips the cell without a
   message.
-* V4: partly fixed. With ``TOP_ECO=1``, ``signoff-top`` runs ``top-eco``
-  before the views and passes the ECO folder to sign-off, and the checks read
-  the ECO database. The ECO has no sign-off configuration of its own with a
-  frozen table, so sign-off does not prove that no cell moved.
+* V4: partly fixed. ``signoff-top`` runs ``top-eco`` before the views and
+  passes the ECO folder to sign-off, and the checks and the hand-off read the
+  ECO database (``TOP_ECO=0`` restores the base variant). The ECO has no
+  sign-off configuration of its own with a frozen table, so sign-off does not
+  prove that no cell moved.
+* The 17 MB growth of the ECO database noted above was the extraction that
+  the stage stored in it, and it cost the GDS seven short M2 path segments
+  (LVS ``gds/wires`` failed on the eighth routed run's ECO variant). The stage
+  now reads the base variant's final SPEF and extracts nothing, and
+  ``gds/wires`` passes on the same database (record "neva_mac ECO on the
+  routed top", The ECO variant's missing M2 shapes).
 * V5: fixed. The stage stops when the SLVT share is over 25%
   (``ECO_SLVT_MAX_PERCENT``).
 * V6: open. Port buffers may still change flavour. The stage prints the
   slew count before and after.
-* P1: open. The search order is that of C6. The next port stage should order
-  the sites by distance, counting rows and sites together.
+* P1: fixed. ``place_near`` orders the free sites around the register by
+  Manhattan distance, in sites (a row counts five), within 200 sites. On the
+  eighth run's placement inputs every one of the 1,400 data cells found room
+  (340 had not), and the distance from each result register to the cell that
+  drives its D input fell from a median of 15.9 um (90th percentile 23.3 um,
+  531 over 5 um) to 1.35 um (2.5 um, none over 5 um). Global route then
+  read 8 overflows (was 14). The port stage's log prints the cells placed and
+  left; the largest distance is not printed yet.
 

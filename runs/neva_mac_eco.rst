@@ -207,3 +207,32 @@ fifth run's ``res_ready`` path, whose cells were already the fastest flavour.
 A review of the first version found its faults V1 to V6 (design review,
 Threshold-voltage ECO and result data placement); the second fixes V2, V5 and
 parts of V1, V3 and V4.
+
+The ECO variant's missing M2 shapes
+-----------------------------------
+
+On the eighth routed run the ECO variant signed off at setup -37.0 ps and hold
+-21.6 ps (base: -109.3 ps and -32.0 ps), but LVS failed ``gds/wires``: six M2
+shapes of the database, one more listed, were missing from the GDS, at
+points such as 118.554, 86.283 um. The base variant passed the same item.
+The GDS writer's log for the ECO variant held seven warnings that it had
+joined a path "because of short-edged begin or end segments" on M2, one at
+each missing shape (the first at 118.809, 86.283 um); the base variant's log
+held none. The ECO session had run the extractor on the database it then
+wrote, and the extractor re-encodes each net's wires; the written database
+was 89 MB against the base's 71 MB.
+
+The stage now reads the base variant's final SPEF, which describes the same
+wires, and runs no extraction (commit 99f7742). On the same routed database:
+
+.. code-block:: text
+
+   [INFO FLW-0944] ECO before: setup -101.9 ps, hold -32.0 ps, 617 slew violations.
+   [INFO FLW-0946] ECO: 760 cells swapped in all, no cell moved and no wire changed.
+   [INFO FLW-0944] ECO after: setup -29.6 ps, hold -21.6 ps, 618 slew violations.
+
+The GDS writer's log then held no joined path, and ``signoff run --only lvs``
+on the variant passed ``gds/wires`` (6 of 7 items; the seventh is the
+router's shorts of the base route, which the variant keeps). The figures are
+the stage's own STA; ``make signoff`` now runs the stage and signs off its
+variant.
