@@ -10,7 +10,7 @@ signoff-tile: ## rebuild mac_tile to GDS, write its views, run sign-off on it
 
 signoff-top: ## rebuild neva_mac to GDS with the ECO stage (TOP_ECO=0 leaves it out), and run sign-off on it
 	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-final $(if $(filter 1,$(TOP_ECO)),top-eco) top-abstract
-	signoff run signoff/neva_mac.toml -j 8 $(if $(filter 1,$(TOP_ECO)),-D top_final=$(TOP_ECO_RESULTS)) --out build/signoff/neva_mac
+	signoff run signoff/neva_mac.toml -j 8 -D top_final=$(TOP_FINAL_RESULTS) --out build/signoff/neva_mac
 
 signoff: ## every level to GDS, sign-off on each, and the project's own checks
 	status=0; \

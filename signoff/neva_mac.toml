@@ -4,9 +4,9 @@ patience = 3
 
 [vars]
 tile_views = "build/tile/views"
-# The final database and GDS are the base variant's; -D top_final=... reads another (the ECO
-# variant, make top-eco, is not yet in the sign-off chain: see runs/neva_mac_eco.rst).
-top_final = "build/top/results/asap7/neva_mac/base"
+# The final database and GDS are the ECO variant's, which make signoff builds last;
+# -D top_final=build/top/results/asap7/neva_mac/base judges the routed base variant.
+top_final = "build/top/results/asap7/neva_mac/eco"
 
 [files]
 synth = "build/top/results/asap7/neva_mac/base/1_2_yosys.v"
