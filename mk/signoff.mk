@@ -107,6 +107,6 @@ handoff: ## hand-off views of both levels into build/handoff (HANDOFF=...), chec
 	printf '%s\t%s\t%s\n' slice_report.txt $(TILE_RESULTS)/3_place.odb scripts/slice_report.tcl >> $(HANDOFF_SOURCES)
 
 # CHECK AND MANIFEST
-	$(HANDOFF_PYTHON) scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_TILE_RUN) $(HANDOFF_TOP_RUN) \
+	$(HANDOFF_PYTHON) scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_TILE_RUN) $(HANDOFF_TOP_RUN) top_final=$(TOP_FINAL_RESULTS) \
 		| tee $(HANDOFF_DIR)/work/check.log; test $${PIPESTATUS[0]} -eq 0
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR)

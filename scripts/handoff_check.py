@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Usage: handoff_check.py HANDOFF_DIR TILE_RUN TOP_RUN, from the project's root
+# Usage: handoff_check.py HANDOFF_DIR TILE_RUN TOP_RUN [VAR=VALUE ...], from the project's root
 import hashlib
 import json
+import os
 import re
 import sys
 import tomllib
@@ -35,9 +36,9 @@ def readable(path, what):
     return False
 
 
-def load_config(path):
+def load_config(path, overrides):
     config = tomllib.loads(path.read_text())
-    variables = config.get("vars", {})
+    variables = {**config.get("vars", {}), **overrides}
 
     def resolve(text):
         return re.sub(r"\$(\w+)", lambda match: variables.get(match.group(1), match.group(0)), text)
@@ -89,8 +90,8 @@ def judged(path, inputs, design):
         report(True, f"{path} is the database the {design} sign-off run judged")
 
 
-def level(handoff, run, design, config_path):
-    config, resolve = load_config(config_path)
+def level(handoff, run, design, config_path, overrides):
+    config, resolve = load_config(config_path, overrides)
     inputs = load_record(run, design)
     if inputs is None:
         return config, resolve, None
@@ -109,19 +110,28 @@ def level(handoff, run, design, config_path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("HANDOFF CHECK FAIL: usage: handoff_check.py HANDOFF_DIR TILE_RUN TOP_RUN")
+    if len(sys.argv) < 4 or not all("=" in argument for argument in sys.argv[4:]):
+        print("HANDOFF CHECK FAIL: usage: handoff_check.py HANDOFF_DIR TILE_RUN TOP_RUN [VAR=VALUE ...]")
         return 1
-    handoff, tile_run, top_run = (Path(argument) for argument in sys.argv[1:])
+    handoff, tile_run, top_run = (Path(argument) for argument in sys.argv[1:4])
+
+    # Variables given to the top's sign-off with -D, such as the final database's variant. Sign-off
+    # records its inputs relative to the project's root, so an absolute path is made relative.
+    overrides = {}
+    for argument in sys.argv[4:]:
+        name, value = argument.split("=", 1)
+        if os.path.isabs(value):
+            value = os.path.relpath(value)
+        overrides[name] = value
     if not handoff.is_dir():
         print(f"HANDOFF CHECK FAIL: no folder {handoff}")
         return 1
 
     # TILE LEVEL
-    level(handoff, tile_run, "mac_tile", Path("signoff/mac_tile.toml"))
+    level(handoff, tile_run, "mac_tile", Path("signoff/mac_tile.toml"), {})
 
     # TOP LEVEL
-    top_config, resolve, top_inputs = level(handoff, top_run, "neva_mac", Path("signoff/neva_mac.toml"))
+    top_config, resolve, top_inputs = level(handoff, top_run, "neva_mac", Path("signoff/neva_mac.toml"), overrides)
 
     # TILE VIEWS READ BY THE TOP
     # The Liberty, LEF and GDS written here from the routed tile must be byte for byte those that
