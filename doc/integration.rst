@@ -8,15 +8,15 @@ their protocols and the reset sequence are in the Neva-MAC interface
 document. These notes give the chip integration team what it needs beyond
 that: the views, the boundary as built, and what has not been met or run.
 
-The block is not signed off. The top's latest sign-off run, on its eighth
-routed run (commit 4c5e860), reads ``SIGNOFF FAIL``: its detailed route left
-48 violations and 21 shorts in the row channel, so routing and LVS fail, and
-setup, hold, clock skew and slew and data slew are open. Its static drop
-passes. The hand-off views, the port and clock figures below come from the
-fifth routed run, the last one with a clean route. The tile is signed off: its routed
-run 3, rebuilt by ``make signoff`` from a clean checkout, reads ``SIGNOFF
-PASS``, and its figures equal the recorded ones. Every figure below names the
-run that produced it.
+The block is not signed off. Release 1.0 (commit d526841) was built by one
+``make signoff`` from a clean checkout. The tile reads ``SIGNOFF PASS`` and
+rebuilt to its recorded figures. The top, its ninth routed run with the
+threshold-voltage ECO, reads ``SIGNOFF FAIL``: setup misses by 80.8 ps at SS
+and hold by 44.3 ps at FF on paths into port registers, port-register skew is
+93.8 ps against 47 ps, and its detailed route left 40 violations and 5 shorts
+in the west row channel, so routing and LVS fail. Its static drop passes. The
+hand-off views and the figures below come from that release run unless a
+figure names another run.
 
 Hand-off views
 --------------
@@ -65,23 +65,23 @@ that ``make signoff`` writes). A missing input stops the target.
    * - ``neva_mac.gds``
      - top layout with the tile's layout merged
      - flow's final stage
-     - top, fifth routed run, commit 4cd3592
+     - top, ninth routed run (release 1.0), commit d526841
      - no
    * - ``neva_mac.lef``
      - top abstract
      - ``flow/top/write_abstract.tcl``
-     - top, fifth routed run, commit 4cd3592
+     - top, ninth routed run (release 1.0), commit d526841
      - no
    * - ``neva_mac.v``
      - top netlist, the tiles as instances ``u_tile0`` to ``u_tile7`` of
        ``mac_tile``
      - flow's final stage
-     - top, fifth routed run, commit 4cd3592
+     - top, ninth routed run (release 1.0), commit d526841
      - no
    * - ``neva_mac_ss.spef``, ``neva_mac_ff.spef``
      - top parasitics, top-level nets only
      - sign-off extraction
-     - top, fifth routed run, commit 4cd3592
+     - top, ninth routed run (release 1.0), commit d526841
      - no, but timing read with them is an estimate on every SRAM path
    * - ``*_func.sdc``, ``*_shift.sdc``
      - the committed constraints of each mode, both levels
@@ -112,9 +112,8 @@ that ``make signoff`` writes). A missing input stops the target.
      - at each build
      - no
 
-The run and commit cells are those of the current databases. They will be
-renewed at the release, from the ``make signoff`` run that the release is
-cut from. The manifest's commit is that of the checkout that ran
+The tile's routed run 3 was rebuilt by the release run, whose
+``record`` check found its figures equal to the recorded ones. The manifest's commit is that of the checkout that ran
 ``make handoff``, marked ``-modified`` when the checkout had uncommitted
 changes. It is the commit that built the databases only when ``make signoff``
 and ``make handoff`` ran in the same clean checkout.
@@ -160,9 +159,13 @@ described next it printed::
 
    SHOWN handoff: MISS  mac_tile_ss.lib differs from build/tile/views/mac_tile_ss.lib (signoff/neva_mac.toml [[macro]] mac_tile slow)
 
-The trial build ran on the current databases (tile routed run 3 with its
-clean-checkout sign-off run, top fifth routed run with its sign-off run). It
-wrote 30 files and the check passed on every item. A second trial, against an
+The release build ran on the release run's databases and sign-off runs, from
+a checkout of commit 53963ad (record "make signoff from a clean checkout",
+Release 1.0). It wrote 30 files and the check passed on every item. In the
+release commit itself the check failed, because it took the top's database
+from the configuration's default variant while sign-off had judged the ECO
+variant; commit 53963ad passes the variant to it. An earlier trial on the
+fifth routed run also passed. A second trial, against an
 earlier top sign-off run, failed as it should, because that run judged an
 older routed database:
 
@@ -263,40 +266,41 @@ output loads 8 fF. In ``shift`` every port has 2.0 ns in and out.
      - in
      - at most 943 ps from the pin to the synchronizer, no hold check
 
-Sign-off of the fifth routed run, against these budgets: setup misses by
-120.6 ps at SS from ``res_ready`` into the result registers (297 endpoints,
-17.1 ns in all), and ``res_data[156]`` misses its output budget by 6.0 ps.
-Hold misses by 29.3 ps at FF from ``fill_data`` into the weight staging
-registers (45 endpoints). These are misses of the block's own paths, and the
-budgets stand as given. The eighth routed run misses setup by 109.3 ps on
-the same ``res_ready`` paths and hold by 32.0 ps at FF on scan shift paths.
+Sign-off of the release run, against these budgets: setup misses by 80.8 ps
+at SS from ``fill_data`` into ``fill_ready`` (59 endpoints, 0.48 ns in all),
+and the ``res_ready`` paths that missed in every earlier run now meet. Hold
+misses by 36.0 ps at SS from ``pt_in_data`` into the pass-through registers
+and from ``fill_data`` into the staging registers, and by 44.3 ps at FF on
+scan paths into the same registers. These are misses of the block's own
+paths, whose registers the routed tree clocks late (see Clock), and the
+budgets stand as given.
 
 Clock
 -----
 
 ``clk`` drives one tree at each level. The top's tree drives its own flops,
 the SRAM clock pins (hung on the register tree) and the eight tile clock pins.
-Figures from the sign-off run of the fifth routed run:
+Figures from the sign-off run of the release run:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - insertion delay at the top's registers, mean (least to most)
+     - mean insertion delay at the port registers
      - port-register skew (limit 47.2 ps)
    * - SS
-     - 451.5 ps (398.2 to 516.3)
-     - 53.3 ps, 45 of 2,691 port registers over
+     - 465.4 ps
+     - 93.8 ps, 657 of 2,692 port registers over
    * - TT
-     - 335.5 ps (299.8 to 388.0)
-     - 52.5 ps, 53 over
+     - 351.4 ps
+     - 88.2 ps, 651 over
    * - FF
-     - 270.0 ps (243.5 to 322.6)
-     - 52.5 ps, 43 over
+     - 286.9 ps
+     - 83.2 ps, 624 over
 
-The worst port register at SS is ``u_fill_decoder.act_stage[76]``, clocked
-53 ps before the mean. Clock slew misses the 60 ps limit at TT on 5 of 5,256
-pins (138 ps). Inside the tile (sign-off run of its routed run 3), the
+The worst port register at SS is ``u_fill_decoder.g_weight_stage[1].stage[1]``,
+clocked 93.8 ps after the mean. Clock slew misses the 60 ps limit at TT on 6
+of 5,256 pins (64.6 ps, pass-through registers). Inside the tile (sign-off run of its routed run 3), the
 insertion delay is 209.1 ps at SS and 124.3 ps at FF, and the port-register
 skew 9.9 ps at SS.
 
@@ -332,7 +336,7 @@ Shift procedure:
 * ASAP7's scan flop has only an inverted output, so each flop inverts the
   shifted bit. The expected pattern at ``scan_out[i]`` follows from the chain
   order. ``scripts/scan_flush.sh`` builds it and flushes every chain of the
-  fifth routed run (pass, 16 chains).
+  release run's top (pass, 16 chains, 2,408 shift cycles).
 * Return ``scan_en`` to 0 for functional operation.
 
 The SDC of ``shift`` holds ``scan_en`` at 1 and gives every port 2.0 ns. No
@@ -377,7 +381,7 @@ top-power-sources``). The real bump map must replace it before the release.
      - 2.2%
      - ``VDD`` 1.91% (13.4 mV), ``VSS`` 1.79% (12.5 mV), both worst at
        ``u_tile7``, met
-     - eighth routed run, sign-off run
+     - release run, sign-off run
 
 The worst points are at the tiles, which draw their current through the
 middles of nine 0.12 um M5 straps. The top's M8 bands cross each tile row at
@@ -404,9 +408,9 @@ requirements (2.4 mW for 256x128, 1.4 mW for 128x64, 0.7 mW for 256x32).
 These figures rest on them and are estimates:
 
 * the top's setup and hold slack on every path into or out of an SRAM
-* the top's power (198.2 mW on the workload of the fifth routed run, of
-  which 87.0 mW is the SRAMs', from their typical views and the estimates,
-  and 90.5 mW the tiles', from the tile's own run)
+* the top's power (198.8 mW on the workload in the release run, of which
+  177.5 mW is the macros': the SRAMs', from their typical views and the
+  estimates, and the eight tiles' 90.5 mW from the tile's own run)
 * the top's static IR drop
 
 No tile figure rests on an SRAM view.
@@ -425,19 +429,17 @@ Safety engine
 Open and not run
 ----------------
 
-* The top is not signed off. Open on the fifth routed run: setup at SS
-  (-120.6 ps), hold at FF (-29.3 ps), port-register skew (53.3 ps against
-  47.2 ps), clock slew at TT (138 ps on 5 pins), data slew at SS (158 pins
-  over 320 ps, worst 677 ps at the input buffer of ``fill_data[354]``) and
-  static drop (above).
-* Flat timing across the hierarchy on the fifth routed run fails on top-level
-  paths only (setup -96.6 ps at SS, hold -39.8 ps). Across the tile boundary it
-  has margin (setup +111.7 ps into and +507.4 ps out of the tiles at SS, hold
-  +32.9 ps into and +13.8 ps out of them at FF).
-* DRC was not run again on the fifth routed run after its stale pending row
-  was removed. Its own items read 0 violations in that run.
-* The ECO stage is not in the sign-off chain (see the implementation flow,
-  ECO stage), so the views come from the base routed databases.
+* The top is not signed off. Open on the release run: setup at SS
+  (-80.8 ps), hold at FF (-44.3 ps) and SS (-36.0 ps), port-register skew
+  (93.8 ps against 47.2 ps), clock slew at TT (64.6 ps on 6 pins), data slew
+  at SS (626 pins over 320 ps, worst 610 ps at the port buffer of
+  ``err_flag``), and the router's 40 violations and 5 shorts in the west row
+  channel, which fail routing, LVS and 4 deck rules.
+* Flat timing across the hierarchy on the release run fails on top-level
+  paths (setup -37.0 ps at SS, hold -71.7 ps at SS and -62.6 ps at FF).
+  Across the tile boundary it reads setup +63.6 ps into and +452.0 ps out of
+  the tiles at SS, and hold +44.1 ps into and -0.5 ps out of them at FF, so a
+  path out of a tile misses hold by 0.5 ps.
 * There is no TT Liberty in the hand-off. No electromigration check was made,
   because ASAP7 gives no current limits, and the kit has no antenna rules.
 * Timing with the chip's own clock arrival and the real bump map has not

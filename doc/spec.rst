@@ -460,8 +460,9 @@ alone stays under 2.2%.
 Expected drop
 ~~~~~~~~~~~~~
 
-Sign-off of the eighth routed run, whose grid is this one, reads VDD 1.91%
-(13.4 mV) and VSS 1.79% (12.5 mV), the figures predicted below. The
+Sign-off of the eighth routed run and of the release run (ninth routed run),
+whose grid is this one, reads VDD 1.91% (13.4 mV) and VSS 1.79% (12.5 mV),
+the figures predicted below. The
 predictions came from our own run of the OpenROAD solver. It used the fifth routed run's database (``6_final.odb``) with its
 grid replaced by the new one, the sign-off resistances, that run's instance
 power, and feed points that ``scripts/power_sources.tcl`` generated from the
@@ -507,8 +508,9 @@ Wire length (um)        630,125    640,904
 ======================  =========  =========
 
 The 11 overflows are single gcells over the west strip and ``u_tile1``,
-which detailed routing has to clear. A routed run has not yet been made
-on the new grid, so neither DRC nor sign-off IR has been checked on it.
+which detailed routing has to clear. The eighth and ninth routed runs were
+built on this grid. Their deck markers and router violations lie in the
+west row channel, away from the grid's stacks, and sign-off IR passes.
 
 Scan
 ----
@@ -593,9 +595,11 @@ registers clocked close to the mean, so:
   then a flop, an inverter and about 55 um of wire to its port buffer, well
   inside the 490 ps output budget;
 * each register's load-or-hold mux and the gates that feed only it are
-  placed beside it where the channel has room (557 of about 900 cells); left
-  to the placer, the muxes piled up where the column channel meets the row
-  channel, and the router could not clear that spot;
+  placed on the nearest free sites around it (all 1,400 cells of the release
+  run, a median of 1.35 um from their register); left to the placer, the
+  muxes piled up where the column channel meets the row channel, and the
+  router could not clear that spot. In the release run the ``res_ready``
+  paths meet setup at sign-off;
 * the read data from the psum buffers crosses from the spine to the skid
   and head registers in a full cycle;
 * the capturing registers must be clocked close to the mean. Placed near

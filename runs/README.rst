@@ -271,6 +271,36 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 48
      - 64,012
      - neva_mac_route.rst
+   * - release 1.0: ``make signoff`` in a clean clone of commit d526841, tile
+     - mac_tile
+     - sign-off (SIGNOFF PASS, also with ``--release``)
+     - +16.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 5,263
+     - make_signoff.rst
+   * - release 1.0, top: ninth routed run (result data logic by distance, ECO in the chain), 6 threads, sign-off of the ECO variant
+     - neva_mac
+     - sign-off (SIGNOFF FAIL)
+     - -80.8
+     - -484
+     - -44.3
+     - 8
+     - 40
+     - 64,012
+     - make_signoff.rst, neva_mac_route.rst
+   * - top, tenth routed run (pass-through pin buffers at the channel edges), commit a9ec12a from the release run's placement inputs, 6 threads, sign-off of the ECO variant
+     - neva_mac
+     - sign-off (SIGNOFF FAIL)
+     - -43.4
+     - -1,553
+     - -12.4
+     - 0
+     - 13
+     - 64,012
+     - neva_mac_route.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the

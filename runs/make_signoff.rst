@@ -99,3 +99,103 @@ Flat timing fails on top-level paths only; across the tile boundary it reads
 setup +143.3 ps into and +538.6 ps out of the tiles at SS, and hold +13.6 ps
 into and +23.0 ps out of them at FF. So ``make signoff`` now takes every level
 from a clean checkout to a verdict: the tile is signed off, the top is not.
+
+Release 1.0, commit d526841
+---------------------------
+
+``make signoff`` ran once in a fresh clone of commit d526841 with an empty
+build folder, on eight cores (08:40 to 11:46 UTC, the top's flow on six
+threads, its detailed route 83 minutes). The tile:
+
+.. code-block:: text
+
+   SIGNOFF PASS mac_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its ``record`` check found the figures equal to ``runs/signoff.csv``, so the
+tile rebuilt exactly once more. The top (ninth routed run, ECO variant;
+record "neva_mac routing", Ninth routed run):
+
+.. code-block:: text
+
+   OPEN  electrical   slew: 626 pins over 320 ps at SS, worst 610 ps at output1814/A (err_flag)
+   OPEN  slack        setup -80.8 ps at SS (fill_data[1] to fill_ready), 59 endpoints;
+                      hold -44.3 ps at FF (232 endpoints), -36.0 ps at SS
+   OPEN  lvs          5 shorts
+   OPEN  routing      27 items in 8 rules, 6 shorts, all in the west row channel but one
+   OPEN  clocks       port skew 93.8 ps at SS (657 of 2,692 port registers over 47 ps);
+                      clock slew 64.6 ps at TT on 6 pins
+   OPEN  drc          4 markers (M4.AUX.3) at the router's shorts
+   OPEN  goals        die area 64,012.03 um2 against 64,012 (limit misstated)
+   FAIL  record       setup -80.8 ps, recorded as -109.3 ps
+   SIGNOFF FAIL neva_mac (not signed off): 22 passed; failed: record;
+     open: routing, drc, lvs, slack, clocks, electrical, goals;
+     not applicable: frozen, antenna, rebuilt, faults
+
+Static drop passed (VDD 1.91%), as did bench, coverage, mutants, gate-level
+simulation, equivalence, crossings, LVS's wire and cell items and the levels
+check, which found the tile's run signed off. The project's checks in the
+same pass:
+
+.. code-block:: text
+
+   SLICE REPORT PASS
+   CHECK PASS                          (tile floorplan)
+   44 passed, 0 failed                 (top floorplan check)
+   SLVT SHARE PASS: 0.31% SLVT (72 of 23593 cells), at most 28%
+   SLVT SHARE PASS: 3.31% SLVT (787 of 23786 cells), at most 28%
+   RESET XCHECK PASS: 111 checks over two resets of 4 edges
+   SCAN FLUSH PASS: 2 chains, 1738 shift cycles at 5.0 ns
+   SCAN FLUSH PASS: 16 chains, 2408 shift cycles at 5.0 ns
+   FLAT TIMING FAIL: 0 of 4 mode and corner runs passed
+     func SS: setup WNS -37.0 ps, hold WNS -71.7 ps; func FF: hold WNS -62.6 ps
+
+Flat timing fails on top-level paths. Across the tile boundary it reads setup
++63.6 ps into and +452.0 ps out of the tiles at SS, and hold +44.1 ps into
+and -0.5 ps out of them at FF. ``make signoff`` exited with status 2, because
+flat timing failed.
+
+Then ``signoff run signoff/NAME.toml --release`` ran on each level in the
+same clone (the top with ``-D top_final`` on the ECO variant, as ``make
+signoff`` judged it):
+
+.. code-block:: text
+
+   SIGNOFF PASS mac_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL neva_mac (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks,
+     electrical, goals, record; not applicable: frozen, antenna, rebuilt, faults
+
+At a release the pending rows do not count, so the top's open checks fail.
+The tile's mutant check still passes there: without its own bench, which
+sign-off runs as an extra bench and does not count at a release, the top
+bench catches 30 of 30 mutants and 16 of 20 control mutants (80% against
+70%). The four survivors are ``psum_valid``, ``step_last_q``,
+``align_valid`` and ``leave_valid`` stuck at 1, which the top never shows
+at its ports.
+
+``make handoff`` in the clone then failed its check:
+
+.. code-block:: text
+
+   MISS  build/top/results/asap7/neva_mac/base/6_final.odb is not among the recorded inputs of the neva_mac sign-off run
+   MISS  neva_mac.gds differs from build/top/results/asap7/neva_mac/base/6_final.gds (signoff/neva_mac.toml [files] gds)
+   HANDOFF CHECK FAIL: 2 misses
+
+The check took the top's final database from the configuration's default
+variant (base), while ``make signoff`` had judged the ECO variant. Every
+other view matched its sign-off run. Commit 53963ad passes the variant from
+make to the check, and the configuration's default is now the ECO variant
+(commit 1945363).
+
+With that fix, ``make handoff`` ran from a clean clone of commit 53963ad whose
+``build`` folder was the release clone's, so that it read the release run's
+databases and sign-off runs unchanged:
+
+.. code-block:: text
+
+   HANDOFF CHECK PASS: the views are those of the databases and tile views that sign-off read
+   HANDOFF MANIFEST: 30 files in build/handoff/MANIFEST.tsv, commit 53963ad2d32c1358be9e6a71ef13e4558e6187f7
+
+The manifest names commit 53963ad, the checkout that ran the hand-off. The
+databases behind it were built at d526841, and the two commits differ in the
+flow only by the placement of the pass-through pin buffers, which the
+hand-off does not run.

@@ -693,3 +693,172 @@ The stage's own extraction had read setup -101.9 to -29.6 ps and hold -32.0
 to -21.6 ps. The missing M2 shapes keep the ECO variant out of the sign-off
 chain until they are explained, so ``make signoff`` still reads the base
 variant.
+
+Ninth routed run (release run)
+------------------------------
+
+Commit d526841, built by ``make signoff`` in a clean clone (record "make
+signoff from a clean checkout", Release 1.0), six threads. Two changes from
+the eighth run: the result buffer's data logic is placed on the nearest free
+sites around its register (design review, P1), and the chain now ends with
+the threshold-voltage ECO, whose variant sign-off judges. Its placement inputs
+(``3_2_place_iop.odb``) are byte for byte those of the eighth run. A trial of
+the same commit from that database, on six threads, matched the release
+run's global route and every detailed-route pass exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - eighth run
+     - ninth run
+   * - port stage
+     - 557 data cells placed, 340 left to the placer
+     - 1,400 placed, 0 left
+   * - distance from a result register to the cell driving its D input
+     - median 15.9 um, 531 of 560 over 5 um
+     - median 1.35 um, none over 5 um
+   * - tree stage hold cells
+     - 3,461
+     - 3,309
+   * - global route overflow, wire
+     - 14, 648,881 um
+     - 8, 639,842 um
+   * - global route, own STA (setup at SS, hold at SS and FF)
+     - +51.4 ps, -72.9 ps, -49.0 ps
+     - +64.6 ps, -82.4 ps, -57.9 ps
+   * - detailed route, violations after passes 1 to 8
+     - 17,209, 4,799, 3,711, 1,084, 426, 107, 55, 48
+     - 19,136, 5,613, 4,418, 1,190, 412, 137, 65, 40
+
+The route took 83 minutes. Sign-off (ECO variant, ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - eighth run, ECO variant
+     - ninth run, ECO variant
+   * - setup at SS
+     - -37.0 ps (``res_ready``), 53 endpoints
+     - -80.8 ps (``fill_data[1]`` into ``fill_ready``), 59 endpoints,
+       0.48 ns in all; ``res_ready`` paths now meet
+   * - hold
+     - -21.6 ps at FF, 102 endpoints
+     - -44.3 ps at FF (``u_weight_buffer.west_write[3]`` into an act
+       staging register's scan input), 232 endpoints; -36.0 ps at SS
+       (``pt_in_data[147]`` into its pass-through register)
+   * - slew over 320 ps at SS
+     - 603 pins
+     - 626 pins, worst 610 ps at the input of ``err_flag``'s port buffer
+   * - port-register skew at SS
+     - 67.6 ps, 381 registers over
+     - 93.8 ps, 657 of 2,692 registers over (weight staging registers late)
+   * - clock slew at TT
+     - 61.6 ps, 3 pins
+     - 64.6 ps, 6 pins (pass-through registers)
+   * - router violations (router's count), LVS shorts, deck markers
+     - 48, 8, 20
+     - 40, 5, 4 (sign-off's routing check lists 27 items, 6 of them shorts)
+   * - static drop VDD
+     - 1.91%
+     - 1.91%
+   * - verdict
+     - SIGNOFF FAIL, 21 checks pass
+     - SIGNOFF FAIL, 22 checks pass; ``record`` fails because the setup
+       figure differs from the recorded one
+
+The ECO's own STA read setup -111.4 ps and hold -60.1 ps before its 971
+swaps and -61.5 ps and -53.1 ps after. The result buffer's paths, the worst
+ones of every earlier run, now meet setup. What is left is at the ports'
+own registers: ``fill_ready`` behind ``fill_data``, and hold from ``fill_data``
+and ``pt_in_data`` into staging and pass-through registers, whose clocks the
+route made later than the mean arrival that the port delays count from
+(657 port registers over the skew window, against 276 at the tree stage).
+
+Pass-through buffers at the channel edge
+----------------------------------------
+
+The ninth run's last violations again lay in the middle rows of the west row
+channel (x = 75 to 105 um, y = 103 to 107 um). The 513 pass-through flops fill
+the channel's middle rows under their pins, and the port stage put each bit's
+``pt_in`` and ``pt_out`` buffers in the same middle rows, so every bit's M7
+pins came down to M1 there twice more, beside the fill decoder's staging
+registers. Commit a9ec12a puts each ``pt_in`` buffer in the channel's
+northern rows and each ``pt_out`` buffer in its southern rows. The trial ran
+from the same placement inputs on six threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ninth run
+     - trial
+   * - global route overflow
+     - 8
+     - 0
+   * - global route wire
+     - 639,842 um
+     - 610,916 um
+   * - global route, own STA (setup at SS, hold at SS and FF)
+     - +64.6 ps, -82.4 ps, -57.9 ps
+     - +45.0 ps, -89.9 ps, -52.2 ps
+   * - tree stage hold cells
+     - 3,309
+     - 3,350
+   * - detailed route, violations after passes 1 to 8
+     - 19,136, 5,613, 4,418, 1,190, 412, 137, 65, 40
+     - 13,669, 3,373, 3,075, 318, 138, 47, 15, 13
+
+The trial is the tenth routed run: the flow of commit a9ec12a from the
+release run's placement inputs, with the ECO stage, signed off like the
+release run (``signoff run ... -D top_final`` on its ECO variant):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ninth run (release), ECO variant
+     - tenth run, ECO variant
+   * - setup at SS
+     - -80.8 ps, 59 endpoints
+     - -43.4 ps (``res_ready`` into ``res_data[114]``), 63 endpoints,
+       1.55 ns in all
+   * - hold
+     - -44.3 ps at FF, -36.0 ps at SS
+     - -12.4 ps at FF (40 endpoints), -12.6 ps at SS (``pt_in_data[146]``)
+   * - slew over 320 ps at SS
+     - 626 pins
+     - 459 pins, worst 522.5 ps
+   * - port-register skew at SS
+     - 93.8 ps, 657 registers over
+     - 63.8 ps, 139 registers over
+   * - clock slew at TT
+     - 64.6 ps, 6 pins
+     - 51.8 ps, met
+   * - router violations, LVS shorts, deck markers
+     - 40, 5, 4
+     - 13, 1, 0
+   * - static drop VDD / VSS
+     - 1.91% / 1.79%
+     - 1.91% / 2.06% (at ``output2026`` in the row channel)
+   * - verdict
+     - SIGNOFF FAIL, 22 checks pass
+     - SIGNOFF FAIL, 22 checks pass; ``drc`` fails only because its pending
+       row had nothing left under it, and ``record`` on the moved figures
+
+The router's last violations moved out of the row channel, to the west column
+channel at x = 56 to 62 um and y = 51 to 70 um (one short each on M3 from VSS
+to a signal net), and one beside a psum SRAM. The VSS drop rose from 1.79% to
+2.06% at a row-channel cell, still inside the 2.2% share; the pass-through
+buffers now sit on the channel's outer rows, nearer the tiles' edges, which
+was not examined further. The result buffer's ``res_ready`` paths miss again
+(-43.4 ps): a BUFx6f drives 142 load enables on 79 fF, and the OA211x2 of
+the load-or-hold logic behind it takes 270 ps.
+
+Flat timing (``make flat-timing`` on this run's sign-off netlists and
+parasitics) reads setup +0.7 ps and hold -58.5 ps at SS, and hold -12.5 ps at
+FF, on top-level paths. Across the tile boundary it now has margin at every
+corner (hold +41.2 ps into and +8.9 ps out of the tiles at FF; the release
+run read -0.5 ps out of them). The SS hold figure is 46 ps worse than
+sign-off's on the same database, which was not traced.

@@ -12,54 +12,59 @@ stage for the vector unit's return bus.
 
 <img src="runs/neva_mac_routed.png" width="480" alt="neva_mac routed: eight tiles around the SRAM spine">
 
-**Status: not signed off.** Both levels are built at full size and routed to
-GDS, and `make signoff` takes both from a clean checkout to a verdict
-(runs/make_signoff.rst, third pass, commit 553531a). The tile passes sign-off
-(`SIGNOFF PASS mac_tile`, 27 checks). The top's latest sign-off is the eighth
-routed run's (commit 4c5e860, runs/neva_mac_route.rst, Eighth routed run),
-which reads `SIGNOFF FAIL`. Its detailed route was capped at eight passes and
-left 48 violations and 21 shorts in the row channel, so routing and LVS fail.
-Static drop now passes (VDD 1.91%, VSS 1.79% against 2.2%) on the grid derived
-from the current. Setup (-109.3 ps at SS on `res_ready`), hold (-32.0 ps at
-FF on scan shift paths), slew (602 pins), port-register skew (67.6 ps) and
-clock slew (61.6 ps at 3 pins) are open, and the deck finds 20 markers at
-the router's violations, each listed in `signoff/pending` with its figure.
-The die-area goal fails by 0.03 um2 because the limit rounds the frozen
-outline (302.4 x 211.68 um) down to 64,012 um2; that row says so. The threshold-voltage ECO (`make top-eco`) takes the same
-database to setup -37.0 ps and hold -21.6 ps at sign-off, but its GDS lacks 6
-M2 shapes of its database, so `make signoff` still reads the base variant.
-The RTL is frozen (see the specification, RTL freeze).
+**Release 1.0 (commit d526841, tag `v1.0`): the top is not signed off.**
+`make signoff` ran once in a clean clone of the release commit
+(runs/make_signoff.rst, Release 1.0). The tile reads `SIGNOFF PASS mac_tile`
+(28 checks) and rebuilt to its recorded figures. The top, its ninth routed
+run with the threshold-voltage ECO, reads `SIGNOFF FAIL` (22 checks pass):
+setup -80.8 ps at SS on `fill_data` into `fill_ready`, hold -44.3 ps at FF
+and -36.0 ps at SS into port registers, 626 slew misses, port-register skew
+93.8 ps, clock slew 64.6 ps on 6 pins, and a detailed route capped at eight
+passes that left 40 violations and 5 shorts in the west row channel, so
+routing, LVS and DRC fail too. Static drop passes (VDD 1.91% against 2.2%).
+Every failing check of the top has a row in `signoff/pending`. The die-area goal
+fails by 0.03 um2 because the limit rounds the frozen outline (302.4 x
+211.68 um) down to 64,012 um2; that row says so. `signoff run --release`
+reads PASS for the tile and FAIL for the top. `make handoff` failed its own
+check at the release commit, which looked for the top's base variant; from
+commit 53963ad it builds all 30 views from the release databases and the
+check passes. The RTL is frozen (see the
+specification, RTL freeze).
 
-Since the fifth run every west port's buffer sits at its pin, the result
-buffer's registers and most of their data logic are placed by script in the
-west column channel (specification, Timing budgets), the grid was derived from
-the current (Power), and the tree stage repairs hold to 5 ps without the
-early-leaf delays (Clocking), which halved the tree stage's hold cells (6,502
-to 3,461). The sixth and seventh runs were stopped in detailed routing.
+Since the release, the pass-through pin buffers sit at the row channel's
+edges (commit a9ec12a). Its flow, run from the release run's placement inputs
+(tenth routed run, runs/neva_mac_route.rst, Pass-through buffers at the
+channel edge), signs off at setup -43.4 ps, hold -12.6 ps, 459 slew misses,
+port-register skew 63.8 ps and 13 router violations with 1 short, and clock
+slew and the deck now pass; the top still reads `SIGNOFF FAIL`.
+`signoff/pending` describes this run, the current flow's. It is not part of
+the release.
 
 ## Targets and results
 
+Figures are from the release run (commit d526841) unless the row says
+otherwise.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | tile routed: setup +16.4 ps (SS), hold +12.2 ps (FF); top after the tree: setup -0.6 ps, hold -0.0 ps (eighth run, placement parasitics) | tile sign-off, runs/signoff.csv; runs/neva_mac_route.rst |
-| placed timing at the trial netlist | WNS >= -47 ps | tile +32.4 ps; top -1.5 ps (hold at FF -25.6 ps before the tree) | runs/mac_tile_placement.rst, `make top-timing` |
+| clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | tile: setup +16.4 ps (SS), hold +12.2 ps (FF); top: setup -80.8 ps (SS), hold -44.3 ps (FF) | release run, runs/make_signoff.rst |
+| placed timing at the trial netlist | WNS >= -47 ps | tile +32.4 ps; top -1.5 ps (hold at FF -25.6 ps before the tree) | runs/mac_tile_placement.rst, `make top-timing` (earlier runs) |
 | throughput | <= 272 cycles per block | 272 | bench `workload`, signoff `bench` |
 | tile cells (ROWS = 4) | about 22,000 | 22,289 after synthesis | tile sign-off |
 | tile utilization | 58% | 58.0% (scan netlist over core), 61.4% routed | tile sign-off |
-| SLVT share | <= 28% of cells | tile 0.3% (routed), top 3.2% (eighth routed run, 779 of 24,172 cells) | `make slvt-share` |
+| SLVT share | <= 28% of cells | tile 0.3% (72 of 23,593 cells), top 3.3% (787 of 23,786) | `make slvt-share` |
 | static IR drop, tile share | <= 0.8% | 0.41% | tile sign-off |
 | sliced registers on slot | >= 95% | 99.7% (1,420 of 1,424, routed tile) | `make tile-slice-report` |
 | tile DRC / LVS | clean | 0 violations / pass | tile sign-off |
 | tile power (workload, TT) | none | 11.3 mW | tile sign-off |
-| top global route overflow | 0 | 14 gcells after 10 rounds (eighth routed run), left to the detailed router, which did not clear the row channel; 4 in the fifth run, whose detailed route ended with 0 violations | runs/neva_mac_route.rst |
-| top routed timing (sign-off) | setup and hold >= 0 | setup -109.3 ps (SS), hold -32.0 ps (FF), eighth routed run; after the threshold-voltage ECO -37.0 ps and -21.6 ps | runs/neva_mac_route.rst, runs/signoff.csv |
-| top DRC / LVS | clean | eighth routed run: 48 router violations and 21 shorts in the row channel, LVS fails on 8 traced shorts, deck 20 markers in rules that stock blocks pass, at the same spot; fifth routed run: deck 0 violations, LVS pass | runs/neva_mac_route.rst |
-| static IR drop, top share | <= 2.2% | VDD 1.91%, VSS 1.79% (eighth routed run, sign-off); fifth run: 5.00% and 6.05% | runs/neva_mac_route.rst; specification, Power |
-| top power (workload, TT) | none | 198.9 mW (eighth routed run) | runs/signoff.csv |
-| flat timing across the tile boundary | >= 0 | setup +102.7 ps (SS); hold +22.4 ps into and -3.1 ps out of the tiles (FF); top-level paths fail as in sign-off, hold -68.0 ps at FF (eighth routed run) | `make flat-timing` |
-| scan flush | every chain | tile 2 chains, top 16 chains (eighth routed run, 2,408 shift cycles), 0 mismatches | `make scan-flush` |
-| mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 | signoff `mutants` |
-| `make signoff` from a clean checkout | every level signed off | third pass ran to the end: tile SIGNOFF PASS, top SIGNOFF FAIL (LVS and DRC on two west-edge shorts, timing, IR and clocks open) | runs/make_signoff.rst |
+| top global route overflow | 0 | 8 gcells after 10 rounds, left to the detailed router; 0 since commit a9ec12a (trial) | runs/neva_mac_route.rst |
+| top DRC / LVS | clean | 40 router violations and 5 LVS shorts in the west row channel, 4 deck markers at them; 13 router violations since commit a9ec12a (trial) | runs/neva_mac_route.rst |
+| static IR drop, top share | <= 2.2% | VDD 1.91% | top sign-off |
+| top power (workload, TT) | none | 198.8 mW | top sign-off |
+| flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS | `make flat-timing` |
+| scan flush | every chain | tile 2 chains, top 16 chains (2,408 shift cycles), 0 mismatches | `make scan-flush` |
+| mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 (four of the tile's control mutants only by the tile's own bench) | signoff `mutants` |
+| `make signoff` from a clean checkout | every level signed off | release run: tile SIGNOFF PASS, top SIGNOFF FAIL | runs/make_signoff.rst |
 | RTL coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | signoff `coverage` |
 
 Figures of the SRAM macros rest on their typical-only views and are
@@ -115,36 +120,27 @@ Other targets:
 Every item that is not met stands in `signoff/pending` or `tb/pending` with
 its figure and reason. The larger ones:
 
-- The top misses timing after routing (eighth run: setup -109.3 ps on
-  `res_ready`, hold -32.0 ps at FF, 602 slew misses). The select nets of the
-  result buffer's muxes span the column channel, because the script that
-  places the muxes searches rows before sites (design review, P1); at global
-  route our own STA had read setup +60.5 ps. Hold misses are on scan shift
-  paths whose clocks the route moved after the tree stage had repaired them.
-  The threshold-voltage ECO (`make top-eco`) takes setup to -37.0 ps and hold
-  to -21.6 ps at sign-off, but it cannot slow a path with no cell between two
-  registers, and its GDS lacks 6 M2 shapes of its database, not yet traced.
-  The repair ECO (`make top-eco-reroute`) costs a whole new detailed route and
-  made setup worse in both its runs (runs/neva_mac_eco.rst).
-- Port-register skew: at the eighth run's tree stage 414 port registers lie
-  more than 47 ps from their mean at SS (`make top-port-skew`), the act staging
-  registers early at the near ends of their gated tree and the result
-  buffer's registers late behind a slow upper tree net. Neither the gate
-  delays nor the leaf delays reach a spread inside one gated tree. A clock
-  trunk designed from the floorplan did worse and stays on trial
+- The top misses timing after routing (release run: setup -80.8 ps on
+  `fill_data` into `fill_ready`, hold -44.3 ps at FF, 626 slew misses). The
+  result buffer's paths, the worst of every earlier run, now meet. The hold
+  misses are input and scan paths into port registers whose clocks the routed
+  tree made later than the mean arrival that the port delays count from. The
+  threshold-voltage ECO, the chain's last stage, cannot slow a path with no
+  cell between two registers, and the repair ECO (`make top-eco-reroute`)
+  costs a whole new detailed route and made setup worse in both its runs
+  (runs/neva_mac_eco.rst).
+- Port-register skew: 93.8 ps at sign-off with 657 of 2,692 port registers
+  outside the 47 ps window, against 276 at the tree stage (`make
+  top-port-skew`); the weight and act staging registers behind the fill
+  decoder's gated trees and the result buffer's registers are late. Neither
+  the gate delays nor the leaf delays reach a spread inside one gated tree. A
+  clock trunk designed from the floorplan did worse and stays on trial
   (runs/neva_mac_cts.rst).
-- Detailed routing converges slowly where the row channel holds the
-  pass-through flops, their 1,026 port buffers and hold cells: the seventh
-  run's last violations lay where the column channel meets it, and the
-  eighth run's, after the result logic was moved, along the row channel
-  between x = 50 and 100 um. The placement of the data logic searches rows
-  before sites (design review, P1), and the fill gates are not placed by
-  script (C1).
-- The flow has changed since the last `make signoff` from a clean checkout
-  (commit 553531a), which has not been repeated.
-- The route is capped at eight passes (`DETAILED_ROUTE_END_ITERATION`), so
-  `make signoff` ends with the eighth run's router violations until the row
-  channel is relieved.
+- Detailed routing does not clear the west row channel within its eight
+  passes (`DETAILED_ROUTE_END_ITERATION`), where the pass-through flops and
+  the fill decoder's staging registers stand. Placing the pass-through pin
+  buffers at the channel's edges (after the release) left 13 violations; the
+  fill gates are not placed by script yet (design review, C1).
 - The die-area goal (64,012 um2) rounds the frozen outline (302.4 x 211.68 um,
   64,012.03 um2) down, so `goals` fails by 0.03 um2. The limit misstates the
   outline; the row in `signoff/pending` says so.
