@@ -122,7 +122,9 @@ its figure and reason. The larger ones:
 
 - The top misses timing after routing (release run: setup -80.8 ps on
   `fill_data` into `fill_ready`, hold -44.3 ps at FF, 626 slew misses). The
-  result buffer's paths, the worst of every earlier run, now meet. The hold
+  result buffer's paths, the worst of every earlier run, meet there, but
+  miss again by 43.4 ps in the tenth routed run, behind a buffer that drives
+  142 load enables (hold there -12.6 ps). The hold
   misses are input and scan paths into port registers whose clocks the routed
   tree made later than the mean arrival that the port delays count from. The
   threshold-voltage ECO, the chain's last stage, cannot slow a path with no
@@ -139,8 +141,8 @@ its figure and reason. The larger ones:
 - Detailed routing does not clear the west row channel within its eight
   passes (`DETAILED_ROUTE_END_ITERATION`), where the pass-through flops and
   the fill decoder's staging registers stand. Placing the pass-through pin
-  buffers at the channel's edges (after the release) left 13 violations; the
-  fill gates are not placed by script yet (design review, C1).
+  buffers at the channel's edges (after the release) left 13 violations, now
+  in the west column channel; the fill gates are not placed by script yet (design review, C1).
 - The die-area goal (64,012 um2) rounds the frozen outline (302.4 x 211.68 um,
   64,012.03 um2) down, so `goals` fails by 0.03 um2. The limit misstates the
   outline; the row in `signoff/pending` says so.
