@@ -624,3 +624,74 @@ Status
   read 8 overflows (was 14). The port stage's log prints the cells placed and
   left; the largest distance is not printed yet.
 
+
+Fan-out split and port hold margin
+----------------------------------
+
+We reviewed commit d2dd15e: the fan-out split before the repair after
+placement, the slew and load margins, and the hold derate on port buffers
+and port registers during the tree stage's hold repair. We replayed the
+split on the placement of trial C and the derate and the repair on the tree
+result of trial D (record "neva_mac routing", Fan-out split, slew margin and
+port hold margin), read-only, and the trial with the committed settings
+(B) was not replayed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - fix or test
+   * - F1
+     - A cell delay derate on a register scales its clock-to-output arc. It
+       adds hold margin to the paths launched by the 2,223 fill decoder and
+       pass-through registers, and takes 0.5 ps or more from 451 endpoints
+       outside the set (266 in the weight buffer, 72 in the sequencer), whose
+       clocks were not late. It leaves 147 endpoints inside the set, within
+       23 ps of hold, untouched: their paths come from SRAM outputs, the
+       sequencer, the weight feed and the tile-edge registers.
+     - Give the margin at the capture end, as an early clock latency on
+       these registers' clock pins for the repair only. Test: in the same
+       replay no endpoint outside the set moves and every one inside does.
+   * - F2
+     - Barring the delay cells keeps the repair from choosing them but not
+       from resizing those already placed. The slew repair with the 20%
+       margin turned 8 HB4xp67 hold cells into BUFx2, each losing about
+       60 ps of hold slack (``hold8861``: 83.8 to 23.6 ps), and no hold
+       repair follows. None went negative in the replay.
+     - Keep the hold cells untouched during that repair. Test: the replay
+       reports no hold cell changed.
+   * - F3
+     - A net with one sink on a tile or SRAM is skipped whole. Seven nets
+       of 26 to 51 sinks over 40 to 56 um stayed on one driver.
+     - Leave the tile and SRAM pins on the driver and split the rest; skip
+       a net only when it reaches a clock pin.
+   * - F4
+     - A group's centre can fall over a tile or SRAM. 23 of the 164 split
+       buffers were off the rows (15 over ``u_tile1`` or an SRAM), and
+       detailed placement moved them up to 23 um, after the repair had sized
+       their nets for the first spot.
+     - Move each centre to the nearest free row site before the buffer goes
+       in.
+   * - F5
+     - The check FLW-0983 compares the cells found by the timer with the
+       cells listed, not with the ports. A fill or pass-through input whose
+       net reaches its buffer through another cell would drop out silently.
+       The output ``fill_ready`` also matches ``fill_*`` (its buffer is named
+       ``output*``, so it is skipped). Today 1,026 buffers serve 1,026 input
+       ports. Argued, not shown.
+     - Select input ports by direction and stop when the number of buffers
+       differs from the number of ports.
+
+These held in the replay: the SDC read after ``unset_timing_derate``
+restores every derate and no instance derate reaches ``4_cts.sdc``; the
+derate moves no clock arrival; names with escaped brackets resolve in both
+scripts (913 of 2,596 split sinks); the halving ends for sinks at one spot;
+the grouping repeats exactly. ``insert_buffer`` appends a counter to the
+names it is given (``split_458314`` for group 45).
+
+Status
+~~~~~~
+
+All five are open in the release 1.1 run, which carries commit d2dd15e as
+it is.

@@ -861,4 +861,107 @@ parasitics) reads setup +0.7 ps and hold -58.5 ps at SS, and hold -12.5 ps at
 FF, on top-level paths. Across the tile boundary it now has margin at every
 corner (hold +41.2 ps into and +8.9 ps out of the tiles at FF; the release
 run read -0.5 ps out of them). The SS hold figure is 46 ps worse than
-sign-off's on the same database, which was not traced.
+sign-off's on the same database. Both report the same path, ``pt_in_data[146]``
+through its BUFx2 into ``u_pass_through.out_data[146]``, with the same data
+and capture delays; they differ in the register that the port delays count
+from. The top's constraints pick the register nearest the mean arrival among
+the top's registers (``u_pass_through.out_data[10]``, 414.8 ps on the early
+path), the flat run picks it among the top's and the tiles' registers
+(``u_tile0/act_q[13]``, 368.5 ps), as ``scripts/flat_timing.tcl`` says. The
+46.3 ps between the two references is the whole difference.
+
+Fan-out split, slew margin and port hold margin
+-----------------------------------------------
+
+The tenth run's sign-off pointed at three causes (trial directories of the
+tenth run's database, read with the flow's STA at SS on its final SPEF):
+
+* 400 of its 459 slew misses sat on nine nets of 35 to 143 sinks. Eight
+  of them lie in the west column channel, spread along 33 to 100 um: the
+  result buffer's load-or-hold select nets and the ``scan_en`` branches to
+  the same registers (``net6480``: 142 sinks on one BUFx6f over 44 um,
+  421 ps at the far sinks). The ninth is a port net of 97 sinks over the row
+  channel. The ``res_ready`` miss (-43.4 ps) is on ``net6480``: 270 ps from
+  the BUFx6f to the OA211x2 of the farthest mux, most of it the slow edge
+  that the wire leaves at that sink. The other 59 misses sit on long nets
+  with few sinks: tile weight and psum read nets driven by INVx1 cells over
+  40 to 70 um, port buffers driving hold cells, and a few BUFx2 repeaters
+  over 200 um.
+* The hold misses were ``pt_in_data`` through a BUFx2 into the pass-through
+  flops and shift paths between the weight staging registers: the route
+  clocked these registers later than the tree stage's estimate.
+* Port-register skew: ``flow/top/port_skew.tcl`` on the final SPEF counts
+  186 port registers outside the window at SS (sign-off counts 139), 118 of
+  them the result buffer's head and skid registers, late. Not addressed in
+  this step.
+
+Four trials ran from the tenth run's placement inputs (``3_2_place_iop.odb``)
+to global route on six threads, and were read with the flow's own STA on the
+global routes (SS; flow SDC, which times the shift paths in functional mode
+as well):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - overflow
+     - wire (um)
+     - setup (ps)
+     - hold SS, FF (ps)
+     - hold cells
+     - ``res_ready`` path (ps)
+   * - tenth run
+     - 0
+     - 610,916
+     - +45.0
+     - -89.9, -52.2
+     - 3,350
+     - +62.6
+   * - A: repair's fan-out limit 24, margins 20%, hold derate 0.70
+     - not kept
+     - 653,956
+     - -119.0
+     - -60.9, -43.7
+     - 3,936
+     - -119.0
+   * - B: split by location, margins 20%, hold derate 0.70
+     - 34
+     - 660,510
+     - +52.4
+     - -70.9, -47.8
+     - 3,824
+     - +105.7
+   * - C: split by location only
+     - 23
+     - 657,601
+     - +121.6
+     - -123.1, -80.7
+     - 3,190
+     - not the worst
+   * - D: split by location, hold derate 0.70
+     - 33
+     - 661,181
+     - +102.9
+     - -122.3, -79.8
+     - 3,943
+     - not the worst
+
+Trial A handed the repair a fan-out limit. It built the ``res_ready`` tree as
+a chain: AND2x6, a delay cell (allowed for the hold repair and then taken
+for a fan-out buffer), a BUFx10 and three BUFx2 in a row down the column,
+each driving part of the sinks and the next one. Trial B replaces this by
+``flow/top/fanout_split.tcl`` (60 nets, 164 BUFx4f at the centres of their
+groups) and bars the delay cells before the repair after the hold cells; its
+``res_ready`` path reads AND2x6, two group buffers and the BUFx10 between
+them, and the mux. Trials C and D take the margins and then the derate away
+again: the worst hold paths there are the fill decoder's header registers
+and scan inputs (to -123 ps, hold TNS -30.2 and -18.4 ns against -4.0 ns in
+B). B went on to detailed routing and is the release run's flow (commit
+d2dd15e).
+
+What B costs: the split buffers and the larger repair crowd the west column
+channel, the tree stage's legalization moves cells further (wire after the
+tree stage +2.5%), and global routing leaves 34 overflows at the column
+channel's east edge (x = 62.7 um) and in the row channel, where the tenth run
+left none. Global route wire rose 8%, spread over all nets rather than the
+split nets (9.9 mm of the 47 mm).
