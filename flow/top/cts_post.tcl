@@ -190,14 +190,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 # margin of these paths alone; the SDC is read again afterwards. The database escapes brackets
 # in names and the timer's queries take them plain, hence the string map.
 set port_hold_cells {}
+set port_inputs 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![string match pt_in_* [$bterm getName]] && ![string match fill_* [$bterm getName]]} continue
-  if {[$bterm getNet] eq "NULL"} continue
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  incr port_inputs
   foreach iterm [[$bterm getNet] getITerms] {
     if {[string match input* [[$iterm getInst] getName]]} {
       lappend port_hold_cells [string map {\\ ""} [[$iterm getInst] getName]]
     }
   }
+}
+if {[llength $port_hold_cells] != $port_inputs} {
+  utl::error FLW 968 "Port hold margin: [llength $port_hold_cells] input buffers for $port_inputs fill and pass-through inputs."
 }
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -230,5 +235,15 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set ::env(SLEW_MARGIN) $::env(TOP_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(TOP_CAP_MARGIN)
 repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
+# HOLD AFTER SLEW REPAIR
+# The slew repair may resize hold cells into buffers and take their delay away, so hold is
+# repaired once more with the delay cells allowed.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+move_hold_chains_to_loads 10
 detailed_placement
 estimate_parasitics -placement
