@@ -693,5 +693,18 @@ names it is given (``split_458314`` for group 45).
 Status
 ~~~~~~
 
-All five are open in the release 1.1 run, which carries commit d2dd15e as
-it is.
+The release 1.1 run carries commit d2dd15e with all five open. After it
+(record "neva_mac routing", Review fixes on the split and the port hold
+margin):
+
+* F1: open. A last hold repair that may touch only the nets into the port
+  registers took about 780 more hold cells at a 20 ps margin and read worse
+  hold than the derate at 12 ps, so the derate stays.
+* F2: fixed in commit fc857d0. The tree stage repairs hold once more after
+  its slew repair. Holding the hold cells untouched instead stopped the
+  stage when the repair wanted a buffer before one of them.
+* F3 and F4: open. Their fixes left about 1,000 overflows at global route in
+  the lower west column channel, which was not traced.
+* F5: fixed in commit fc857d0. Input ports are selected by direction, and
+  FLW-0968 stops the stage when buffers and ports differ in number; it fired
+  with one input buffer renamed.

@@ -965,3 +965,94 @@ tree stage +2.5%), and global routing leaves 34 overflows at the column
 channel's east edge (x = 62.7 um) and in the row channel, where the tenth run
 left none. Global route wire rose 8%, spread over all nets rather than the
 split nets (9.9 mm of the 47 mm).
+
+Review fixes on the split and the port hold margin
+--------------------------------------------------
+
+The review of commit d2dd15e (Design review, Fan-out split and port hold
+margin) found five faults. Their fixes were tried from the same placement
+inputs on six threads and read at global route like the trials above (B is
+commit d2dd15e, the release 1.1 flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - overflow
+     - wire (um)
+     - setup (ps)
+     - hold SS, FF (ps)
+     - hold TNS SS (ns)
+     - hold cells
+   * - B: commit d2dd15e
+     - 34
+     - 660,510
+     - +52.4
+     - -70.9, -47.8
+     - -3.96
+     - 3,824
+   * - E: F1 as a 20 ps margin on the nets into the port registers, F2 by
+       holding the hold cells, F3, F4
+     - 1,012
+     - 684,319
+     - +23.2
+     - -90.0, -68.9
+     - -8.63
+     - 4,864
+   * - F: B with F2 by holding the hold cells, F3, F4, F5
+     - 1,010
+     - 682,075
+     - +26.4
+     - -87.3, -67.5
+     - -6.00
+     - 4,086
+   * - G: B with F2 by holding the hold cells, F5
+     - 22
+     - 661,110
+     - +51.4
+     - -68.3, -46.5
+     - -3.73
+     - 3,824
+   * - H: G with F1 as a 12 ps margin instead of the derate
+     - stopped at the tree stage
+     -
+     -
+     -
+     -
+     -
+   * - I: B with F2 as a hold repair after the slew repair, F5
+     - 29
+     - 659,999
+     - +54.5
+     - -64.7, -43.7
+     - -3.26
+     - 3,827
+   * - J: I with F1 as a 12 ps margin instead of the derate
+     - 29
+     - 659,843
+     - +40.0
+     - -75.9, -58.1
+     - -6.60
+     - 3,724
+
+* F3 and F4 (split nets that reach an SRAM or a tile, and move group
+  centres off the macros) split one more net and moved 16 buffers to the
+  macros' edges, and the tree stage's legalization then moved cells much
+  further (placed wire after the tree stage 544.3 mm against 532.6 mm in G). Global
+  route left about 1,000 overflows, most of them in the lower west column
+  channel (x = 50 to 60 um, y = 0 to 20 um). Why so few buffers had this
+  effect was not traced. Both stay open.
+* F2 by holding the hold cells untouched (G) worked once and stopped the
+  tree stage in H: the slew repair wanted a buffer before a held hold cell's
+  input (``RSZ-3006``, ``hold11575/A``). A hold repair after the slew repair
+  (I) does the same job without that hazard.
+* F1, the margin given at the capture end as a last hold repair that may
+  touch only the nets into the fill decoder's and pass-through registers,
+  took about 780 more hold cells at 20 ps (E against F) and read worse hold
+  than the derate at 12 ps (J against I). The derate stays, with its side
+  effects on the paths out of these registers; F1 stays open.
+* F5's check (FLW-0968) was seen to fire on the tenth run's tree database
+  with one fill input buffer renamed (1,025 buffers for 1,026 inputs).
+
+Commit fc857d0 takes I (F2 and F5). It is not in release 1.1. I went on to
+detailed routing as the twelfth routed run.
