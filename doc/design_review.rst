@@ -693,9 +693,8 @@ names it is given (``split_458314`` for group 45).
 Status
 ~~~~~~
 
-The release 1.1 run carries commit d2dd15e with all five open. After it
-(record "neva_mac routing", Review fixes on the split and the port hold
-margin):
+Commit d2dd15e carries all five open. After it (record "neva_mac routing",
+Review fixes on the split and the port hold margin):
 
 * F1: open. A last hold repair that may touch only the nets into the port
   registers took about 780 more hold cells at a 20 ps margin and read worse

@@ -1054,5 +1054,77 @@ commit d2dd15e, the release 1.1 flow):
 * F5's check (FLW-0968) was seen to fire on the tenth run's tree database
   with one fill input buffer renamed (1,025 buffers for 1,026 inputs).
 
-Commit fc857d0 takes I (F2 and F5). It is not in release 1.1. I went on to
-detailed routing as the twelfth routed run.
+Commit fc857d0 takes I (F2 and F5). A release run of commit d2dd15e (the
+eleventh routed run) and I's detailed route were both cut off when the
+machine they ran on was replaced, in the top's detailed route; neither left
+a result. The release 1.1 run was made again from commit 2008a7f, which
+carries I (twelfth routed run, below).
+
+Split of late clock tree nets
+-----------------------------
+
+The port-register skew was read on the release 1.1 run's tree stage
+(commit 2008a7f, twelfth routed run) with ``make top-port-skew``: 204 of
+2,682 port registers outside the 47 ps window at SS, from -65.8 to +73.7 ps
+of the mean (509.9 ps); 139 of them the result buffer's ``skid_data`` and
+``res_data`` registers, 36 ``act_stage``, 16 of the sequencer's
+``err_replay_count``, 10 weight staging registers, all late. Traced from
+each late register to the clock port:
+
+* The result buffer and the replay counters hang on 21 leaf buffers along
+  the west column channel, all on one net of the register tree
+  (``clknet_5_0_0_clk_regs``), whose BUFx12f sits at (62, 103) um; the
+  leaves reach down to y = 4 um, and the far ones were clocked 136 ps after
+  that driver (leaf output 578 ps against 442 ps), about 100 um of wire and
+  ten registers each.
+* The staging registers' gated trees start at their clock gates in the west
+  column channel (x = 59 um), and their level-3 nets run 100 to 126 um east
+  into the spine, where the registers stand.
+
+Three trials ran the tree stage and global route from the release run's
+placement (``3_place.odb``) on six threads, read like the trials above:
+
+* a: each late leaf buffer takes its input from an earlier tree net within
+  60 um. It found 3 of the late leaves, since the tree's dummy loads
+  (``clkload*`` inverters) on the others made them look like no leaves, and
+  none of the 3 had an earlier net within reach. Not kept.
+* b: ``split_late_tree_nets`` without the check: a copy of the driver of
+  each late net at the centre of its far sinks. The result buffer came
+  inside the window, but the copies on the gated nets put the long wire
+  onto the net above and made the weight staging registers later (51 of
+  them outside against 10): 109 outside in all.
+* c: b with each split kept only if the latest port register below the net
+  comes 5 ps earlier at the placement estimate (nine of ten nets kept).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 run (commit 2008a7f)
+     - c
+   * - port registers outside 47 ps at SS, tree stage
+     - 204 (139 result buffer)
+     - 102 (0 result buffer; 44 weight and 40 act staging, 15 replay
+       counters, 2 header)
+   * - spread at SS, tree stage
+     - -65.8 to +73.7 ps
+     - -65.1 to +70.0 ps
+   * - setup at SS, global route (own STA)
+     - +54.5 ps
+     - -17.3 ps (one endpoint, a weight staging register; the next at
+       +39.0 ps; ``res_data`` paths from +66.9 ps)
+   * - hold at SS and FF, global route
+     - -64.7 ps, -43.7 ps (TNS -3.26 ns at SS)
+     - -67.3 ps, -48.1 ps (TNS -3.09 ns at SS)
+   * - tree stage hold cells
+     - 3,827
+     - 3,798
+   * - global route overflow, wire
+     - 29, 659,999 um
+     - 20, 653,342 um
+
+The control column equals trial I above to the figure, so the runs repeat.
+The result buffer's registers now come earlier, which costs the ``res_ready``
+paths the same: their worst setup at global route is +66.9 ps. The flow
+takes c; it went on to detailed routing as the thirteenth routed run, beside
+the release run.
