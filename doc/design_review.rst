@@ -707,3 +707,76 @@ Review fixes on the split and the port hold margin):
 * F5: fixed in commit fc857d0. Input ports are selected by direction, and
   FLW-0968 stops the stage when buffers and ports differ in number; it fired
   with one input buffer renamed.
+
+Split of late clock tree nets
+-----------------------------
+
+We reviewed commit 41637ee, which split long clock tree nets at the tree
+stage when their leaves clocked port registers late (record "neva_mac
+routing", Split of late clock tree nets). We compared every register's clock
+arrival on the tree-stage database of trial c with the release 1.1 run's
+(SS, placement parasitics, clock wires on M3), and replayed the procedure on
+the release run's database, where it repeated the run's nine splits within
+1.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - fix or test
+   * - S1
+     - A split was judged only by the registers below its own net, but the
+       copy is fed from the net above, which then carries the long wire. The
+       217 result buffer registers on the two sibling nets came 26 to 29 ps
+       later, two splits on one gated net each read as a gain and together
+       pushed 44 weight staging registers out of the window (inside before),
+       and the tree-stage database read 96 setup misses (TNS -904 ps, worst
+       -23.7 ps at ``res_data[78]``) against 6 (-64 ps, -14.0 ps).
+     - Judge a split on every port register below the net above. Replayed:
+       2 splits kept, 193 registers outside the window against 204, setup
+       unchanged at the estimate.
+   * - S2
+     - Every kept split took all sinks of its net, so the copy replaced the
+       driver and left it dead: nine BUFx12f with no load or only a dummy
+       load, still loading the nets above.
+     - Move the driver where the group is every sink. Replayed with S4 and
+       S5: no dead clock buffer.
+   * - S3
+     - The specification and the run record blamed the gated trees' shape
+       for the 102 registers left outside the window. The 44 weight staging
+       registers among them were the split's own doing (S1).
+     - Texts corrected.
+   * - S4
+     - Copies were placed at the raw centre of their sinks, off the site
+       grid, and a timing repair ran on them before legalization; nothing
+       kept a copy off a macro.
+     - Snap to a row's site, refuse a place within 2 um of a macro or tile,
+       and legalize after the splits.
+   * - S5
+     - A name already in use made ``dbInst_create`` return NULL, with an
+       unclear Tcl error and a net left behind.
+     - Check both names first and stop with an FLW error.
+   * - S6
+     - The split aims at the port registers' mean (509.9 ps), while the SDC
+       counts port delays from the register nearest the mean (530.7 ps),
+       so the act staging registers moved 45 ps ahead of that reference. No
+       path failed from it.
+     - Note only.
+
+Checked and found correct: the SRAM taps found through the shared tree walk
+equal the old ones on both databases (all 24 SRAM clock-pin arrivals within
+0.1 ps), an undone split leaves no cell, net or timing change behind, every
+copy was connected to VDD and VSS, the new nets were clock nets that the
+repair left alone, and hold at the estimate stayed at +5.0 ps. Not checked:
+global-route and routed parasitics, the FF corner, and nested clock gates.
+
+Status
+~~~~~~
+
+The split is withdrawn from the flow; the tree stage is that of commit
+2008a7f again. With S2, S4 and S5 fixed, the replay kept 2 splits and left
+193 registers outside with S1's judgement, and 7 splits, 108 outside,
+the latest register at +94.2 ps and setup -40.1 ps with the old one. Neither
+is worth the change. The far leaves need a branch of their own from higher
+in the tree, which was not built.

@@ -43,7 +43,7 @@ notes, Hand-off views).
 Repair on the top
 -----------------
 
-The top's hooks steer the flow's own repair at four points:
+The top's hooks steer the flow's own repair at three points:
 
 * Before the repair after global placement, ``flow/top/fanout_split.tcl``
   splits every signal net with more than 24 sinks spread over more than
@@ -74,10 +74,6 @@ The top's hooks steer the flow's own repair at four points:
   (51 endpoints at SS); the worst came from the pass-through inputs and from
   the neighbouring staging register. The SDC is read again after the
   repair, so no later stage sees the derate.
-* After the SRAMs are hung on the register tree and before the timing
-  repair, long clock tree nets that leave port registers late are split by
-  location (Specification, Clocking, Tree in use), so that the repair sees
-  the port registers' clocks as they will stay.
 
 ECO stage
 ---------

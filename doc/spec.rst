@@ -227,24 +227,17 @@ used: they did not narrow the port registers' spread and cost setup and hold
 cells (runs record of the clock tree, "Seventh run's tree stage"). The tree
 stage repairs hold to a margin of 5 ps.
 
-Long tree nets that leave port registers late are split by location
-(``split_late_tree_nets`` in ``flow/top/clock_gate_arrivals.tcl``). The tree
-builder hung the 21 leaf buffers of the west column channel on one net that
-runs about 100 um down the channel from its driver, and the result buffer's
-head and skid registers at its far end were clocked up to 74 ps after the
-port registers' mean (139 of the 204 port registers outside the 47 ps
-window at the tree stage of commit 2008a7f). A net of the tree (gated parts
-included) that feeds leaf buffers over more than 50 um, with a leaf whose
-port registers average more than 25 ps late, gets a copy of its driver, fed
-from the same net and placed at the centre of its far sinks, which take
-those sinks. A split stays only if the latest port register below the net
-comes at least 5 ps earlier at the placement estimate and none leaves the
-window early. At the tree stage this left 102 port registers outside the
-window, none of them in the result buffer; the rest are the fill decoder's
-staging registers, whose gated trees start at their clock gates in the west
-column channel, 50 to 100 um from the registers in the spine, and 15 of the
-sequencer's replay counters (record "neva_mac routing", Split of late clock
-tree nets).
+The result buffer's head and skid registers are the largest late group. The
+tree builder hangs the 21 leaf buffers of the west column channel on one net
+that runs about 100 um down the channel from its driver, and the registers
+at its far end come up to 74 ps after the port registers' mean (139 of the
+204 port registers outside the 47 ps window at the tree stage of commit
+2008a7f). Splitting such nets by location, with a copy of the driver at the
+far sinks, brought the result buffer inside the window but moved the long
+wire onto the net above and made the neighbouring leaves later, so the flow
+does not split them (record "neva_mac routing", Split of late clock tree
+nets; Design review, Split of late clock tree nets). A branch of its own
+from higher in the tree is the open fix.
 Clock gates all go through ``clock_gate`` with SE on ``scan_en``:
 
 * the drain registers of each tile column (busy 16 cycles in 272);

@@ -301,6 +301,36 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 13
      - 64,012
      - neva_mac_route.rst
+   * - top, fan-out split trials A to D (commit d2dd15e is B), tenth run's placement inputs, 6 threads, own STA at global route
+     - neva_mac
+     - global route
+     - +52.4 (B)
+     - n/a
+     - -47.8 (B; -70.9 at SS)
+     - 34 (B)
+     - n/a
+     - 64,012
+     - neva_mac_route.rst
+   * - top, review-fix trials E to J (commit fc857d0 is I), same inputs and reading
+     - neva_mac
+     - global route
+     - +54.5 (I)
+     - n/a
+     - -43.7 (I; -64.7 at SS)
+     - 29 (I); about 1,000 in E and F
+     - n/a
+     - 64,012
+     - neva_mac_route.rst
+   * - top, clock tree net split, trial c (commit 41637ee, withdrawn), release 1.1 run's placement, 6 threads, own STA at global route
+     - neva_mac
+     - global route
+     - -17.3 (one endpoint)
+     - -17
+     - -48.1 (-67.3 at SS)
+     - 20
+     - n/a
+     - 64,012
+     - neva_mac_route.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the

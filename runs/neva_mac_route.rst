@@ -1109,6 +1109,10 @@ placement (``3_place.odb``) on six threads, read like the trials above:
    * - spread at SS, tree stage
      - -65.8 to +73.7 ps
      - -65.1 to +70.0 ps
+   * - setup at SS, tree stage (placement parasitics)
+     - -14.0 ps, 6 endpoints, TNS -64 ps
+     - -23.7 ps, 96 endpoints (``res_ready`` into ``res_data`` and
+       ``skid_data``), TNS -904 ps
    * - setup at SS, global route (own STA)
      - +54.5 ps
      - -17.3 ps (one endpoint, a weight staging register; the next at
@@ -1124,7 +1128,28 @@ placement (``3_place.odb``) on six threads, read like the trials above:
      - 20, 653,342 um
 
 The control column equals trial I above to the figure, so the runs repeat.
-The result buffer's registers now come earlier, which costs the ``res_ready``
-paths the same: their worst setup at global route is +66.9 ps. The flow
-takes c; it went on to detailed routing as the thirteenth routed run, beside
-the release run.
+Commit 41637ee took c, and it went on to detailed routing as the thirteenth
+routed run, beside the release run. Its review (Design review, Split of late
+clock tree nets) then compared every register's clock with the control:
+
+* The copy is fed from the net above, which then carries the long wire, so
+  the 217 result buffer registers on the two sibling nets came 26 to 29 ps
+  later, and two splits below one gated net pushed 44 weight staging
+  registers out of the window, where none had been. Of the 102 left outside,
+  those 44 are the split's own; 36 of the 40 act staging registers were
+  outside before.
+* All nine kept splits took every sink of their net, which left nine
+  BUFx12f drivers dead on the tree.
+* At the tree stage the ``res_ready`` paths into the result buffer missed by
+  up to 23.7 ps at 96 endpoints; the repair had seen 4, since it ran before
+  the copies were legalized.
+
+Two replays of a corrected procedure on the release run's tree-stage
+database (the driver moved where every sink goes, copies snapped to sites and
+kept off macros, and a split judged on every port register below the net
+above) kept 2 splits and left 193 registers outside, setup unchanged; judged
+on its own net's registers as before, 7 splits left 108 outside, with the
+latest register at +94.2 ps and setup at -40.1 ps. The flow therefore does
+not split clock nets; the tree stage is that of commit 2008a7f again. The far
+leaves of the west column channel, about 190 um of wire from the register
+tree's root, need a branch of their own from higher in the tree.

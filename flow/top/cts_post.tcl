@@ -20,6 +20,11 @@ set tap_reach_um 80.0
 # A near tap is worth 0.3 ps of arrival error a micron: shorter wires vary less once routed.
 set distance_ps_per_um 0.3
 
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set ::clock_tree_built 1
 
 # CLOCK WIRES AFTER THE TREE
@@ -67,8 +72,33 @@ delay_early_clock_gates BUFx4_ASAP7_75t_L 15 4
 lassign [clock_gate_arrivals] register_mean register_count gate_rows
 set sram_target [expr {$register_mean - $sram_lead}]
 
-# Tap candidates: the nets of the ungated tree (ungated_taps).
-set taps [ungated_taps]
+# Tap candidates: the nets of the ungated tree, found from the clock port through buffers
+# only (a net behind a clock gate would gate the SRAM), with the driver's place and arrival.
+set taps {}
+set ungated [list [[$block findBTerm clk] getNet]]
+set seen {}
+while {[llength $ungated]} {
+  set net [lindex $ungated 0]
+  set ungated [lrange $ungated 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    lassign [iterm_centre $driver] tx ty
+    lappend taps [list $net $tx $ty $arrival]
+  }
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    set master [[$sink getInst] getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    foreach out [[$sink getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend ungated [$out getNet]
+      }
+    }
+  }
+}
 if {![llength $taps]} {
   utl::error FLW 961 "No net of the ungated clock tree found."
 }
@@ -127,16 +157,6 @@ dict for {inst_name pin_names} $by_macro {
 }
 global_connect
 utl::info FLW 962 "Hung $index SRAMs on the register tree."
-
-# LATE LEAVES
-# In the tenth routed run 118 of the 186 port registers outside the 47 ps window at SS (own
-# count on the final SPEF) were the result buffer's head and skid registers, late. On the tree
-# stage of commit 2008a7f 139 of 204 were, with the sequencer's replay counters beside them: 21
-# leaf buffers along the west column channel hang on one net that runs about 100 um down the
-# channel from its driver (clknet_5_0_0_clk_regs), and the leaves at its far end were clocked
-# 136 ps after that driver. Such nets are split by location (split_late_tree_nets).
-source $::env(TOP_FLOW)/port_registers.tcl
-split_late_tree_nets 25.0 50.0
 
 # TIMING REPAIR AFTER THE TREE
 # Port delays count from the registers' mean clock arrival, so the SDC is read again now
