@@ -708,6 +708,12 @@ Review fixes on the split and the port hold margin):
   FLW-0968 stops the stage when buffers and ports differ in number; it fired
   with one input buffer renamed.
 
+The twelfth routed run, a clean-checkout build of commit 2008a7f with all of
+this, left 225 router violations in the west column channel and setup at
+-97.1 ps (record "neva_mac routing", Twelfth routed run). The split, the
+margins and the derate are withdrawn, and with them F1 to F5: the top's flow
+is that of commit a9ec12a again.
+
 Split of late clock tree nets
 -----------------------------
 

@@ -43,37 +43,15 @@ notes, Hand-off views).
 Repair on the top
 -----------------
 
-The top's hooks steer the flow's own repair at three points:
-
-* Before the repair after global placement, ``flow/top/fanout_split.tcl``
-  splits every signal net with more than 24 sinks spread over more than
-  30 um (``TOP_SPLIT_FANOUT``, ``TOP_SPLIT_SPAN_UM``): the sinks are halved
-  along the longer side of their box until each group holds 24 or fewer,
-  and each group gets a BUFx4f at its centre. Nets that reach a clock pin, an
-  SRAM or a tile are left alone. The result buffer's load-or-hold select
-  nets are the reason: in the tenth routed run one BUFx6f drove 142 of them
-  along 45 um of the west column channel, the far sinks saw 421 ps of slew
-  and 270 ps of delay, and ``res_ready`` missed setup by 43.4 ps. A fan-out
-  limit handed to the repair itself built chains of BUFx2 down the column
-  instead (record "neva_mac routing", Fan-out split).
-* The repair of slew and load after placement, and again after the hold
-  cells, keeps a 20% margin (``TOP_SLEW_MARGIN``, ``TOP_CAP_MARGIN``):
-  routed slews ran up to about 60% over the placement estimate on long nets.
-  The delay cells, allowed for the hold repair, are barred again before the
-  second of these repairs.
-* During the tree stage's hold repair only, the fill and pass-through input
-  buffers and the fill decoder's and pass-through registers count their
-  early delays at 0.70 (``TOP_PORT_HOLD_DERATE``). That asks about 10 to
-  15 ps more hold margin of the paths from the fill and pass-through inputs
-  and of the paths launched by these registers, which include the shift
-  paths between the staging registers. It does not reach paths from other
-  registers or the SRAMs into them, and it also tightens paths from them to
-  the weight buffer and the sequencer (Design review, F1). The route clocked
-  these registers up to about 18 ps later than the tree stage's estimate in
-  the tenth routed run, where hold paths into them missed by up to 12.6 ps
-  (51 endpoints at SS); the worst came from the pass-through inputs and from
-  the neighbouring staging register. The SDC is read again after the
-  repair, so no later stage sees the derate.
+The top uses the flow's own repair after placement and after the tree, with
+the stock margins. Three additions were routed in the twelfth run and taken
+out again (record "neva_mac routing", Twelfth routed run): a split of long
+high-fan-out nets by location before the repair after placement, a 20% slew
+and load margin, and a hold derate of 0.70 on the port buffers and port
+registers during the tree stage's hold repair. They cut the slew misses
+from 459 to 346, but the split buffers and the larger repair crowded the
+west column channel, where the detailed route left 225 violations against
+13, and setup fell from -43.4 to -97.1 ps.
 
 ECO stage
 ---------

@@ -612,10 +612,13 @@ registers clocked close to the mean, so:
   muxes piled up where the column channel meets the row channel, and the
   router could not clear that spot. In the release run the ``res_ready``
   paths meet setup at sign-off;
-* the select nets of those muxes are split by location, so that no buffer
-  drives more than 24 of them (Implementation flow, Repair on the top). With
-  one BUFx6f on 142 of them along 45 um of the column channel, the far muxes
-  saw 421 ps of slew and the paths missed by 43.4 ps in the tenth routed run;
+* the select nets of those muxes are one net each, driven by one BUFx6f for
+  142 of them along 45 um of the column channel; the far muxes saw 421 ps of
+  slew, and the paths missed by 43.4 ps in the tenth routed run. Splitting
+  these nets by location met them at global route, but its buffers crowded
+  the column channel between tiles 2 and 3 (6.48 um wide), and the routed
+  run left 225 router violations there (record "neva_mac routing", Twelfth
+  routed run), so the split is not in the flow and this miss is open;
 * the read data from the psum buffers crosses from the spine to the skid
   and head registers in a full cycle;
 * the capturing registers must be clocked close to the mean. Placed near

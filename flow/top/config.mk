@@ -66,14 +66,6 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_place.tcl
 # Ports are buffered in port_place.tcl, so that their buffers are placed before the placer runs.
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
-# Before the repair after placement, long nets of many sinks are split by location
-# (fanout_split.tcl), and slew and load are repaired with a margin (percent).
-export PRE_RESIZE_TCL = $(TOP_FLOW)/pre_resize.tcl
-export TOP_SPLIT_FANOUT = 24
-export TOP_SPLIT_SPAN_UM = 30
-export TOP_SPLIT_CELL = BUFx4f_ASAP7_75t_L
-export TOP_SLEW_MARGIN = 20
-export TOP_CAP_MARGIN = 20
 export PLACE_DENSITY = 0.55
 # Repair puts repeaters on long nets where the wire runs over a tile, which has no rows. The
 # legalizer may move them up to half a tile width to reach a channel or the spine.
@@ -82,9 +74,6 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {$(TOP_LEGAL_REACH)}
 # Hold margin at the tree stage: 15 ps took 6,502 hold cells in the sixth run and 5 ps 3,429 on
 # the same placement (record "neva_mac clock tree"); what the route adds is left to the ECO stage.
 export HOLD_SLACK_MARGIN = 5
-# Early delays of the fill and pass-through input buffers and of the fill decoder's and
-# pass-through registers are scaled by this factor during the tree stage's hold repair only.
-export TOP_PORT_HOLD_DERATE = 0.70
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE

@@ -179,44 +179,6 @@ set ::hold_before {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match hold* [$inst getName]]} { dict set ::hold_before [$inst getName] 1 }
 }
-
-# PORT HOLD MARGIN
-# In the tenth routed run the route clocked the pass-through flops and the weight staging
-# registers up to about 18 ps later than the tree stage's estimate, and 51 hold paths into them
-# missed by up to 12.6 ps at SS: pt_in_data through its port buffer, and the shift path from
-# one staging register to the next. For this repair only, the fill and pass-through input
-# buffers and the fill decoder's and pass-through registers count their delays at
-# TOP_PORT_HOLD_DERATE of their value on early paths, which asks about 10 to 15 ps more hold
-# margin of these paths alone; the SDC is read again afterwards. The database escapes brackets
-# in names and the timer's queries take them plain, hence the string map.
-set port_hold_cells {}
-set port_inputs 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![string match pt_in_* [$bterm getName]] && ![string match fill_* [$bterm getName]]} continue
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-  incr port_inputs
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[string match input* [[$iterm getInst] getName]]} {
-      lappend port_hold_cells [string map {\\ ""} [[$iterm getInst] getName]]
-    }
-  }
-}
-if {[llength $port_hold_cells] != $port_inputs} {
-  utl::error FLW 968 "Port hold margin: [llength $port_hold_cells] input buffers for $port_inputs fill and pass-through inputs."
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {([string match u_pass_through.* $name] || [string match u_fill_decoder.* $name]) \
-      && [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
-    lappend port_hold_cells [string map {\\ ""} $name]
-  }
-}
-set port_hold_objects [get_cells -quiet $port_hold_cells]
-if {[llength $port_hold_objects] != [llength $port_hold_cells]} {
-  utl::error FLW 983 "Port hold margin: [llength $port_hold_objects] of [llength $port_hold_cells] cells found by the timer."
-}
-set_timing_derate -early -cell_delay $::env(TOP_PORT_HOLD_DERATE) $port_hold_objects
-utl::info FLW 984 "Hold margin raised on [llength $port_hold_cells] port buffers and registers."
 repair_timing_helper -max_buffer_percent 40
 move_hold_chains_to_loads 10
 detailed_placement
@@ -224,26 +186,10 @@ estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 40
 move_hold_chains_to_loads 10
 detailed_placement
-unset_timing_derate
-source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
 # SLEW AFTER HOLD REPAIR
-# Slew and load are repaired again over the moved and new cells, with the margins of the
-# placement stage's repair and without the delay cells, which are for hold only.
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set ::env(SLEW_MARGIN) $::env(TOP_SLEW_MARGIN)
-set ::env(CAP_MARGIN) $::env(TOP_CAP_MARGIN)
-repair_design_helper
-detailed_placement
-estimate_parasitics -placement
-
-# HOLD AFTER SLEW REPAIR
-# The slew repair may resize hold cells into buffers and take their delay away, so hold is
-# repaired once more with the delay cells allowed.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-move_hold_chains_to_loads 10
+# Slew and load are repaired again over the moved and new cells.
+repair_design
 detailed_placement
 estimate_parasitics -placement
