@@ -720,9 +720,10 @@ Split of late clock tree nets
 We reviewed commit 41637ee, which split long clock tree nets at the tree
 stage when their leaves clocked port registers late (record "neva_mac
 routing", Split of late clock tree nets). We compared every register's clock
-arrival on the tree-stage database of trial c with the release 1.1 run's
+arrival on the tree-stage database of trial c with the twelfth routed run's
 (SS, placement parasitics, clock wires on M3), and replayed the procedure on
-the release run's database, where it repeated the run's nine splits within
+the twelfth
+run's database, where it repeated the run's nine splits within
 1.3 ps.
 
 .. list-table::

@@ -321,7 +321,7 @@ routing overflow, DRC the router's violations. Area is the die area.
      - n/a
      - 64,012
      - neva_mac_route.rst
-   * - top, clock tree net split, trial c (commit 41637ee, withdrawn), release 1.1 run's placement, 6 threads, own STA at global route
+   * - top, clock tree net split, trial c (commit 41637ee, withdrawn), twelfth run's placement, 6 threads, own STA at global route
      - neva_mac
      - global route
      - -17.3 (one endpoint)
@@ -329,6 +329,26 @@ routing overflow, DRC the router's violations. Area is the die area.
      - -48.1 (-67.3 at SS)
      - 20
      - n/a
+     - 64,012
+     - neva_mac_route.rst
+   * - top, twelfth routed run, make signoff from a clean clone of commit 2008a7f, 6 threads, sign-off of the ECO variant
+     - neva_mac
+     - sign-off (SIGNOFF FAIL)
+     - -97.1
+     - -2,179
+     - -16.4 (-22.1 at SS)
+     - 29
+     - 213
+     - 64,012
+     - make_signoff.rst, neva_mac_route.rst
+   * - top, thirteenth routed run (clock tree net split, commit 41637ee, withdrawn), twelfth run's placement, 6 threads, ECO variant
+     - neva_mac
+     - sign-off (SIGNOFF FAIL)
+     - -70.6
+     - -1,384
+     - -29.6 (-9.8 at SS)
+     - 20
+     - 114
      - 64,012
      - neva_mac_route.rst
 

@@ -199,3 +199,54 @@ The manifest names commit 53963ad, the checkout that ran the hand-off. The
 databases behind it were built at d526841, and the two commits differ in the
 flow only by the placement of the pass-through pin buffers, which the
 hand-off does not run.
+
+Clean checkout of commit 2008a7f (twelfth routed run)
+-----------------------------------------------------
+
+``make signoff`` ran once more in a fresh clone, of commit 2008a7f, with an
+empty build folder, on eight cores (from 15:48 UTC; the top's flow on six
+threads, its detailed route 83 minutes). A run of commit d2dd15e, started
+earlier for the same purpose, had been cut off in the top's detailed route
+when its machine was replaced, and left nothing. The tile:
+
+.. code-block:: text
+
+   SIGNOFF PASS mac_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The ``lock`` check had no locked limits beside the clone to compare, so it
+did not apply; its ``record`` check found the figures equal to
+``runs/signoff.csv``, so the tile rebuilt exactly once more. The top
+(twelfth routed run, ECO variant; record "neva_mac routing", Twelfth routed
+run):
+
+.. code-block:: text
+
+   OPEN  routing      213 router violations in 19 rules, 38 shorts, most at x = 55 to 60 um, y = 50 to 55 um
+   FAIL  drc          15 markers in 5 rules at the router's violations
+   OPEN  lvs          23 shorts
+   OPEN  slack        setup -97.1 ps at SS (res_ready to skid_data[64]), 65 endpoints;
+                      hold -22.1 ps at SS, -16.4 ps at FF (pt_in_data[79] into its pass-through register)
+   OPEN  clocks       port skew 63.5 ps at SS (246 of 2,692 port registers over 47 ps); clock slew 70.2 ps at TT on 1 pin
+   OPEN  electrical   346 pins over 320 ps of slew at SS
+   OPEN  goals        die area 64,012.03 um2 against 64,012 (limit misstated)
+   FAIL  record       setup, cell area and wire moved from the tenth run's record
+   SIGNOFF FAIL neva_mac (not signed off): 21 passed; failed: drc, record;
+     open: routing, lvs, slack, clocks, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Static drop passed (VDD 1.91%, VSS 2.18% against 2.2%), as did bench,
+coverage, mutants, gate-level simulation, equivalence, crossings and the
+levels check. The project's checks in the same pass:
+
+.. code-block:: text
+
+   SLICE REPORT PASS
+   CHECK PASS                          (tile floorplan)
+   44 passed, 0 failed                 (top floorplan check)
+   SLVT SHARE PASS: 0.31% SLVT (72 of 23593 cells), at most 28%
+   SLVT SHARE PASS: 4.19% SLVT (1025 of 24482 cells), at most 28%
+   RESET XCHECK PASS: 111 checks over two resets of 4 edges
+   SCAN FLUSH PASS: 2 chains, 1738 shift cycles at 5.0 ns        (tile)
+   SCAN FLUSH PASS: 16 chains, 2408 shift cycles at 5.0 ns       (top)
+   FLAT func  SS  setup WNS -55.0 TNS -774.7  hold WNS -57.0 TNS -9858.2
+                  into tile setup 64.5 hold 101.1  out of tile setup 445.1 hold 14.6
+   FLAT TIMING FAIL: func SS: setup WNS -55.0 ps, hold WNS -57.0 ps
