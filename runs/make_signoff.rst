@@ -250,3 +250,14 @@ levels check. The project's checks in the same pass:
    FLAT func  SS  setup WNS -55.0 TNS -774.7  hold WNS -57.0 TNS -9858.2
                   into tile setup 64.5 hold 101.1  out of tile setup 445.1 hold 14.6
    FLAT TIMING FAIL: func SS: setup WNS -55.0 ps, hold WNS -57.0 ps
+   FLAT func  FF  setup WNS 45.8 TNS 0.0  hold WNS -31.0 TNS -2866.4
+                  into tile setup 207.4 hold 37.9  out of tile setup 709.6 hold 2.1
+   FLAT TIMING FAIL: 0 of 4 mode and corner runs passed (shift: hold -57.0 ps at SS, -31.0 ps at FF)
+
+Flat timing fails on top-level paths, as sign-off does; across the tile
+boundary it keeps margin at every corner (hold +2.1 ps out of the tiles at
+FF). ``make signoff`` exited with status 2, because flat timing failed. The
+top came out worse than release 1.0 in setup and routing, so no release was
+made from this run: ``signoff run --release`` and ``make handoff`` were not
+run on it, and release 1.0 stands. The cause and the withdrawal of its
+changes are in the record "neva_mac routing", Twelfth routed run.

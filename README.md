@@ -40,6 +40,16 @@ slew and the deck now pass; the top still reads `SIGNOFF FAIL`.
 `signoff/pending` describes this run, the current flow's. It is not part of
 the release.
 
+A second clean-checkout `make signoff`, of commit 2008a7f (twelfth routed
+run, runs/make_signoff.rst), carried a split of long high-fan-out nets, a
+20% slew margin and a port hold derate on top of that flow. The tile signed
+off again and rebuilt exactly; the top read setup -97.1 ps, hold -22.1 ps
+and 213 router violations, most of them in the west column channel between
+tiles 2 and 3, where the split buffers crowded the result buffer. These
+changes are withdrawn (commit 2fb312e), so the flow is the tenth run's
+again, and no release was made from that run. A split of late clock tree
+nets was routed too (thirteenth run) and withdrawn after its review.
+
 ## Targets and results
 
 Figures are from the release run (commit d526841) unless the row says
@@ -120,29 +130,36 @@ Other targets:
 Every item that is not met stands in `signoff/pending` or `tb/pending` with
 its figure and reason. The larger ones:
 
-- The top misses timing after routing (release run: setup -80.8 ps on
-  `fill_data` into `fill_ready`, hold -44.3 ps at FF, 626 slew misses). The
-  result buffer's paths, the worst of every earlier run, meet there, but
-  miss again by 43.4 ps in the tenth routed run, behind a buffer that drives
-  142 load enables (hold there -12.6 ps). The hold
-  misses are input and scan paths into port registers whose clocks the routed
-  tree made later than the mean arrival that the port delays count from. The
-  threshold-voltage ECO, the chain's last stage, cannot slow a path with no
-  cell between two registers, and the repair ECO (`make top-eco-reroute`)
-  costs a whole new detailed route and made setup worse in both its runs
-  (runs/neva_mac_eco.rst).
-- Port-register skew: 93.8 ps at sign-off with 657 of 2,692 port registers
-  outside the 47 ps window, against 276 at the tree stage (`make
-  top-port-skew`); the weight and act staging registers behind the fill
-  decoder's gated trees and the result buffer's registers are late. Neither
-  the gate delays nor the leaf delays reach a spread inside one gated tree. A
-  clock trunk designed from the floorplan did worse and stays on trial
-  (runs/neva_mac_cts.rst).
-- Detailed routing does not clear the west row channel within its eight
-  passes (`DETAILED_ROUTE_END_ITERATION`), where the pass-through flops and
-  the fill decoder's staging registers stand. Placing the pass-through pin
-  buffers at the channel's edges (after the release) left 13 violations, now
-  in the west column channel; the fill gates are not placed by script yet (design review, C1).
+- The top misses timing after routing. In the tenth routed run, the current
+  flow's, `res_ready` misses setup by 43.4 ps into the result buffer, behind
+  one BUFx6f that drives 142 load-or-hold selects along 45 um of the column
+  channel (421 ps of slew at the far muxes), and hold misses by 12.6 ps on
+  input and shift paths into port registers that the route clocked later
+  than the tree stage's estimate. Splitting those select nets by location
+  met them at global route but crowded the column channel (twelfth run), so
+  the miss stays open. The threshold-voltage ECO, the chain's last stage,
+  cannot slow a path with no cell between two registers, and the repair ECO
+  (`make top-eco-reroute`) costs a whole new detailed route and made setup
+  worse in both its runs (runs/neva_mac_eco.rst).
+- Port-register skew: 63.8 ps at sign-off in the tenth run (139 of 2,692
+  port registers outside the 47 ps window; 246 in the twelfth). The result
+  buffer's registers hang on leaves at the far end of one tree net that
+  runs about 100 um down the west column channel, and the fill decoder's
+  staging registers on gated trees that spread over about 100 ps, more than
+  the window. Splitting the long tree nets halved the count at the tree
+  stage but moved the lateness to neighbouring leaves and kept little of it
+  once routed (thirteenth run), and a clock trunk designed from the
+  floorplan did worse earlier (runs/neva_mac_cts.rst). A branch of its own
+  for the column channel's far leaves, tried by hand at the tree stage,
+  brought the result buffer inside the window but pushed more staging
+  registers out; balancing inside the gated trees comes first.
+- Detailed routing does not clear the west column channel between tiles 2
+  and 3 (6.48 um wide) within its eight passes
+  (`DETAILED_ROUTE_END_ITERATION`): 13 violations with 1 short in the tenth
+  run, 213 with 38 shorts in the twelfth. The result buffer's registers and
+  load-or-hold logic stand there, and the psum read data from the spine
+  come down into it at tile 3's edge; the fill gates are not placed by
+  script yet (design review, C1).
 - The die-area goal (64,012 um2) rounds the frozen outline (302.4 x 211.68 um,
   64,012.03 um2) down, so `goals` fails by 0.03 um2. The limit misstates the
   outline; the row in `signoff/pending` says so.
