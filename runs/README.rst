@@ -351,6 +351,16 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 114
      - 64,012
      - neva_mac_route.rst
+   * - top, fourteenth routed run (the tenth run's flow again, commit 2fb312e), twelfth run's global placement, 6 threads, ECO variant
+     - neva_mac
+     - sign-off (SIGNOFF OPEN, every failure pending)
+     - -43.4
+     - -1,553
+     - -12.4 (-12.6 at SS)
+     - 0
+     - 13
+     - 64,012
+     - neva_mac_route.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the
