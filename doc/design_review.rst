@@ -787,3 +787,60 @@ The split is withdrawn from the flow; the tree stage is that of commit
 the latest register at +94.2 ps and setup -40.1 ps with the old one. Neither
 is worth the change. The far leaves need a branch of their own from higher
 in the tree, which was not built.
+
+Split and repair on global routes
+---------------------------------
+
+Weaknesses of the global-route stage (``flow/top/grt_repair.tcl`` and
+``flow/top/fanout_split.tcl``), each measured on the seventeenth routed run
+(record "neva_mac routing", Seventeenth routed run). The split is the
+earlier one's code with a narrower rule, so the earlier review's F3 and F4
+apply to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - finding and case
+     - status
+   * - G1
+     - As F3: a net with one sink on a tile or SRAM is skipped whole, so a
+       long net into a tile keeps one driver.
+     - Open. None of the seventeenth run's slew misses is on such a net.
+   * - G2
+     - As F4: a group's centre can fall over a tile; the legalizer then
+       moves the buffer off it. One of the 30 buffers stands 16.2 um from
+       its group's centre (``net7901``, centre over ``u_tile1``, buffer in
+       the column channel); the other 29 stand within 5.2 um.
+     - Open; no slew miss on that group.
+   * - G3
+     - The tree's non-default rules come off all 25 root nets before the
+       incremental route, so the root nets route at single spacing. The
+       whole tree arrives about 30 ps later at SS, and more port registers
+       fall outside the 47 ps window (179 against 139 in the fourteenth
+       run), since the late groups moved more than the mean. Clock slew
+       stays met (49.8 ps at TT).
+     - Open. Taking the rules off only the nets that the incremental route
+       touches was not tried.
+   * - G4
+     - The estimate on global routes still reads long wires of few sinks
+       too well: about half the 366 slew misses are result buffer
+       registers that drive 55 um to their ``res_data`` port buffers, which
+       ``repair_design`` on the same estimate left alone.
+     - Open.
+   * - G5
+     - The split's threshold (2,500 sinks x um) was set on one database;
+       three load-or-hold nets of 34 to 58 sinks lie under it and keep
+       slew misses (``net6486``: 33 pins over).
+     - Open.
+   * - G6
+     - Buffer removal is off in the stage's setup repair, so a buffer that
+       the repair after the tree put on a path stays there too.
+     - Note only; setup misses on one endpoint.
+
+Checked on the run: every split buffer drives only its group (the timer
+found every sink by name, FLW-0908 did not fire), the detailed route
+reached no violation, LVS found no short or open, and the incremental route
+left every net routed (``routing`` opens 0 of 26,077). Not done: the stop
+FLW-0908, for a sink the timer cannot find by name, has not been seen to
+fire on a bad input.

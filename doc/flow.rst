@@ -53,13 +53,49 @@ from 459 to 346, but the split buffers and the larger repair crowded the
 west column channel, where the detailed route left 225 violations against
 13, and setup fell from -43.4 to -97.1 ps.
 
+The global-route stage then repairs once more on its own routes
+(``flow/top/grt_repair.tcl``, sourced as ``POST_GLOBAL_ROUTE_TCL``). The
+repair after the tree sees placement parasitics only, which gave the
+result buffer's select nets in the west column channel about half the
+wire the router later gave them. On the routes still in memory the stage
+first splits each signal net of more than 40 sinks whose sink count times
+the longer side of the sinks' box exceeds 2,500 sinks x um into groups of
+at most 40 sinks, each driven by a BUFx4f at its centre
+(``flow/top/fanout_split.tcl``; 11 nets and 30 buffers on the fourteenth
+run's tree stage, 7 of those nets the result buffer's load and select
+nets), since the estimate on global routes still read the select nets
+inside their slew limit. It then runs ``repair_design``, and
+``repair_timing`` with the flow's margins and without buffer removal
+(5 ps of hold), moves new hold chains to their loads as the tree stage
+does, legalizes, and routes only the changed nets again with the router's
+incremental mode. The tree's non-default rules (double spacing on its 25
+root nets) come off first, because with them the incremental route took
+them off one congested net at a time for over 20 minutes. A full second
+global route was tried instead and came out 5% longer, with overflow,
+although the repair had moved the placement by 0.1% of its wire. The
+stage prints its own figures (FLW-0905): an estimate read back later from
+the guide file loses the wire of some nets (the select net ``net6480``
+read 0 fF of wire that way, against 16 fF from placement and about 30 fF
+routed), so global-route figures in the records that came from such a
+session read too well on those nets. Without their double spacing the root
+nets were routed again with more load, and the whole tree arrives about
+30 ps later at SS than in the fourteenth run (sixteenth and seventeenth
+routed runs); port budgets count from the mean arrival, so only the skew
+between groups matters there.
+
+The detailed router runs up to twenty passes
+(``DETAILED_ROUTE_END_ITERATION`` = 19). Its passes from the fifth on take
+about a minute each on this design; the cap of eight passes had left 13
+violations in the tenth and fourteenth runs, and the seventeenth run
+reached none after its tenth pass.
+
 ECO stage
 ---------
 
-The flow repairs timing with placement parasitics after the clock tree, and
-skips repair after global routing on the top (``SKIP_INCREMENTAL_REPAIR``),
-so what the routed wires add is never repaired in the main flow. The ECO
-stage is there to mend it. Both of its scripts start from the base variant's
+The flow repairs timing with placement parasitics after the clock tree and
+with global-route parasitics after global routing (above), so what the
+detailed route adds to those estimates is never repaired in the main flow.
+The ECO stage is there to mend it. Both of its scripts start from the base variant's
 routed database (``5_route.odb`` and its SDC), copied into a variant of its
 own, ``eco``, and the flow's final stage then writes the variant's fill,
 reports and GDS.

@@ -612,13 +612,16 @@ registers clocked close to the mean, so:
   muxes piled up where the column channel meets the row channel, and the
   router could not clear that spot. In the release run the ``res_ready``
   paths meet setup at sign-off;
-* the select nets of those muxes are one net each, driven by one BUFx6f for
-  142 of them along 45 um of the column channel; the far muxes saw 421 ps of
-  slew, and the paths missed by 43.4 ps in the tenth routed run. Splitting
-  these nets by location met them at global route, but its buffers crowded
-  the column channel between tiles 2 and 3 (6.48 um wide), and the routed
-  run left 225 router violations there (record "neva_mac routing", Twelfth
-  routed run), so the split is not in the flow and this miss is open;
+* the select nets of those muxes came out of the repair after the tree as
+  one net each, one BUFx6f for 142 of them along 45 um of the column
+  channel; the far muxes saw 421 ps of slew, and the paths missed by
+  43.4 ps in the tenth routed run. Split by location before the repair
+  after placement, with every other long net, their buffers crowded the
+  column channel (twelfth routed run, 225 router violations). The flow now
+  splits them on the global routes, with only the longest nets of many
+  sinks (11 nets, 30 buffers), into groups of at most 40 sinks each driven
+  from a buffer among them, and the ``res_ready`` paths meet at sign-off
+  (record "neva_mac routing", Seventeenth routed run);
 * the read data from the psum buffers crosses from the spine to the skid
   and head registers in a full cycle;
 * the capturing registers must be clocked close to the mean. Placed near

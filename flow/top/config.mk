@@ -93,13 +93,23 @@ export SKIP_REPORT_METRICS = 1
 # ROUTING
 export OR_SEED = 7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+# On the global routes, long nets of many sinks are split by location (fanout_split.tcl), and
+# slew, load, setup and hold are repaired once more; the changed nets are routed again
+# (grt_repair.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
+export TOP_SPLIT_FANOUT = 40
+export TOP_SPLIT_LOAD_SPAN = 2500
+export TOP_SPLIT_CELL = BUFx4f_ASAP7_75t_L
 # Global routing has not reached zero overflow on this floorplan (record "neva_mac routing").
 # It stops after ten extra rounds and hands the rest to the detailed router, whose own
 # rounds are capped so that a run ends with its violations counted.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The eighth routed run's router held 48 violations from its eighth pass on, at about 20 minutes
-# a pass, so the route ends after eight passes (iterations 0 to 7).
-export DETAILED_ROUTE_END_ITERATION = 7
+# a pass, so the route was capped at eight passes. In the fourteenth routed run the passes from
+# the fifth on took about a minute each (47, 15 and 13 violations after the sixth to eighth), so
+# the cap is now twenty passes (iterations 0 to 19): the router's later passes rip up wider
+# boxes, and a run still ends with its violations counted.
+export DETAILED_ROUTE_END_ITERATION = 19
 # The incremental global route after repair took over 20 minutes taking the tree's
 # non-default rules off clock nets one at a time, so the repair after global route is
 # skipped. Setup and hold were repaired after the tree.
