@@ -361,6 +361,46 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 13
      - 64,012
      - neva_mac_route.rst
+   * - top, repair on global routes, trials t1 to t3 (t3 is the flow of the sixteenth run), fourteenth run's tree stage, 6 threads, estimate from the routes in memory
+     - neva_mac
+     - global route
+     - -61.4 (t3, one fill bit; next -0.1)
+     - -110
+     - +3.6 (t3; +5.1 at SS)
+     - 0 (t3); 9 and 7 with a full second route (t1, t2)
+     - n/a
+     - 64,012
+     - neva_mac_route.rst
+   * - top, fifteenth routed run (fourteenth run's global route, twenty router passes), 6 threads, ECO variant
+     - neva_mac
+     - sign-off (SIGNOFF FAIL: the LVS pending row has nothing under it)
+     - -43.8
+     - -1,538
+     - -12.4 (-12.8 at SS)
+     - 0
+     - 2
+     - 64,012
+     - neva_mac_route.rst
+   * - top, sixteenth routed run (repair on global routes, trial t3; twenty router passes), 6 threads, ECO variant
+     - neva_mac
+     - sign-off (SIGNOFF FAIL: as the fifteenth, and the record)
+     - -69.2
+     - -3,345
+     - -6.0 (-2.4 at SS)
+     - 0
+     - 1
+     - 64,012
+     - neva_mac_route.rst
+   * - top, seventeenth routed run (commit 61534d0: split and repair on global routes, twenty router passes), fourteenth run's tree stage, 6 threads, ECO variant
+     - neva_mac
+     - sign-off (SIGNOFF OPEN, 26 passed, once the routing and LVS rows were removed)
+     - -22.7
+     - -23
+     - -7.6 (-5.1 at SS)
+     - 0
+     - 0
+     - 64,012
+     - neva_mac_route.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the

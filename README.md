@@ -37,8 +37,7 @@ edges (commit a9ec12a). Its flow, run from the release run's placement inputs
 channel edge), signs off at setup -43.4 ps, hold -12.6 ps, 459 slew misses,
 port-register skew 63.8 ps and 13 router violations with 1 short, and clock
 slew and the deck now pass; the top still reads `SIGNOFF FAIL`.
-`signoff/pending` describes this run, the current flow's. It is not part of
-the release.
+It is not part of the release.
 
 A second clean-checkout `make signoff`, of commit 2008a7f (twelfth routed
 run, runs/make_signoff.rst), carried a split of long high-fan-out nets, a
@@ -52,6 +51,19 @@ global placement, the current flow signed off figure for figure as the
 tenth run (fourteenth routed run: `SIGNOFF OPEN`, every failing check in
 `signoff/pending`, the record check equal). A split of late clock tree
 nets was routed too (thirteenth run) and withdrawn after its review.
+
+The current flow repairs once more on the global routes, after splitting
+the longest nets of many sinks by location (11 nets, 30 buffers, most of
+them the result buffer's select nets), and lets the detailed router run
+twenty passes instead of eight (commit 61534d0; doc/flow.rst, Repair on the top). Its
+seventeenth routed run, from the fourteenth run's tree stage
+(runs/neva_mac_route.rst, Seventeenth routed run), signs off with setup
+-22.7 ps on one endpoint, hold -7.6 ps at FF on 15 endpoints, 366 slew
+misses at SS, port-register skew 57.8 ps (179 registers outside the 47 ps
+window), no router violation, LVS and the deck clean, and static drop
+1.91% / 2.07%: `SIGNOFF OPEN`, with every failing check in
+`signoff/pending`, which describes this run. It is not a clean-checkout
+run and not part of the release.
 
 ## Targets and results
 
@@ -71,10 +83,10 @@ otherwise.
 | tile DRC / LVS | clean | 0 violations / pass | tile sign-off |
 | tile power (workload, TT) | none | 11.3 mW | tile sign-off |
 | top global route overflow | 0 | 8 gcells after 10 rounds, left to the detailed router; 0 since commit a9ec12a (trial) | runs/neva_mac_route.rst |
-| top DRC / LVS | clean | 40 router violations and 5 LVS shorts in the west row channel, 4 deck markers at them; 13 router violations since commit a9ec12a (trial) | runs/neva_mac_route.rst |
-| static IR drop, top share | <= 2.2% | VDD 1.91% | top sign-off |
+| top DRC / LVS | clean | 40 router violations and 5 LVS shorts in the west row channel, 4 deck markers at them; 13 router violations since commit a9ec12a (trial); no violation, LVS and deck clean in the seventeenth routed run (the current flow) | runs/neva_mac_route.rst |
+| static IR drop, top share | <= 2.2% | VDD 1.91%; VDD 1.91% and VSS 2.07% in the seventeenth routed run | top sign-off |
 | top power (workload, TT) | none | 198.8 mW | top sign-off |
-| flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS | `make flat-timing` |
+| flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS. Seventeenth routed run: setup +76.7 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -41.2 ps, hold -52.4 ps at SS, -12.1 ps at FF) | `make flat-timing` |
 | scan flush | every chain | tile 2 chains, top 16 chains (2,408 shift cycles), 0 mismatches | `make scan-flush` |
 | mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 (four of the tile's control mutants only by the tile's own bench) | signoff `mutants` |
 | `make signoff` from a clean checkout | every level signed off | release run: tile SIGNOFF PASS, top SIGNOFF FAIL | runs/make_signoff.rst |
@@ -133,36 +145,48 @@ Other targets:
 Every item that is not met stands in `signoff/pending` or `tb/pending` with
 its figure and reason. The larger ones:
 
-- The top misses timing after routing. In the tenth routed run, the current
-  flow's, `res_ready` misses setup by 43.4 ps into the result buffer, behind
-  one BUFx6f that drives 142 load-or-hold selects along 45 um of the column
-  channel (421 ps of slew at the far muxes), and hold misses by 12.6 ps on
-  input and shift paths into port registers that the route clocked later
-  than the tree stage's estimate. Splitting those select nets by location
-  met them at global route but crowded the column channel (twelfth run), so
-  the miss stays open. The threshold-voltage ECO, the chain's last stage,
-  cannot slow a path with no cell between two registers, and the repair ECO
-  (`make top-eco-reroute`) costs a whole new detailed route and made setup
-  worse in both its runs (runs/neva_mac_eco.rst).
-- Port-register skew: 63.8 ps at sign-off in the tenth run (139 of 2,692
-  port registers outside the 47 ps window; 246 in the twelfth). The result
-  buffer's registers hang on leaves at the far end of one tree net that
-  runs about 100 um down the west column channel, and the fill decoder's
-  staging registers on gated trees that spread over about 100 ps, more than
-  the window. Splitting the long tree nets halved the count at the tree
-  stage but moved the lateness to neighbouring leaves and kept little of it
-  once routed (thirteenth run), and a clock trunk designed from the
-  floorplan did worse earlier (runs/neva_mac_cts.rst). A branch of its own
-  for the column channel's far leaves, tried by hand at the tree stage,
-  brought the result buffer inside the window but pushed more staging
-  registers out; balancing inside the gated trees comes first.
-- Detailed routing does not clear the west column channel between tiles 2
-  and 3 (6.48 um wide) within its eight passes
-  (`DETAILED_ROUTE_END_ITERATION`): 13 violations with 1 short in the tenth
-  run, 213 with 38 shorts in the twelfth. The result buffer's registers and
-  load-or-hold logic stand there, and the psum read data from the spine
-  come down into it at tile 3's edge; the fill gates are not placed by
-  script yet (design review, C1).
+- The top misses timing after routing, by little. In the seventeenth
+  routed run, the current flow's, setup misses by 22.7 ps on one endpoint
+  in the spine (`u_fill_decoder.weight_half` into a weight buffer write
+  register, through an AO21x1 driving 17.4 fF), and hold by 5.1 ps at SS
+  and 7.6 ps at FF on 5 and 15 endpoints (`fill_data[294]` into its weight
+  staging register). The `res_ready` paths, which missed by 43.4 ps in the
+  tenth and fourteenth runs, meet since the result buffer's select nets are
+  split on the global routes. The threshold-voltage ECO, the chain's last
+  stage, cannot slow a path with no cell between two registers, and the
+  repair ECO (`make top-eco-reroute`) costs a whole new detailed route and
+  made setup worse in both its runs (runs/neva_mac_eco.rst).
+- Slew: 366 pins over 320 ps at SS in the seventeenth run (459 before the
+  split). Read with the flow's own extraction, about half of the pins over
+  lie on nets of two to four sinks in and beside the west column channel:
+  the result buffer's registers drive their own 55 um of wire to their
+  `res_data` port buffers at the west edge and their load-or-hold muxes.
+  The rest are on three load-or-hold nets of 34 to 58 sinks below the
+  split's threshold and on short nets in the spine. The estimate on global
+  routes reads these wires too well, as it did the select nets.
+- Port-register skew: 57.8 ps at SS in the seventeenth run, with 179 of
+  2,692 port registers outside the 47 ps window, all of them late (63.8 ps
+  and 139 in the tenth and fourteenth runs). The whole tree arrives about
+  30 ps later since the tree's root nets lost their double spacing for the
+  incremental global route, and the late groups moved more than the mean:
+  the result buffer's registers, on leaves at the far end of one tree net
+  that runs about 100 um down the west column channel, the replay counters
+  on the same net, and the fill decoder's header registers. The fill
+  decoder's staging registers on gated trees spread over about 100 ps.
+  Splitting the long tree nets halved the count at the tree stage but
+  moved the lateness to neighbouring leaves and kept little of it once
+  routed (thirteenth run), and a clock trunk designed from the floorplan
+  did worse earlier (runs/neva_mac_cts.rst). A branch of its own for the
+  column channel's far leaves, tried by hand at the tree stage, brought the
+  result buffer inside the window but pushed more staging registers out;
+  balancing inside the gated trees comes first.
+- Routing: with twenty router passes the current flow routes without a
+  violation (seventeenth run); the tenth and fourteenth runs, capped at
+  eight passes, left 13 violations and 1 LVS short in the west column
+  channel between tiles 2 and 3 (6.48 um wide), where the result buffer's
+  registers and load-or-hold logic stand and the psum read data from the
+  spine come down. The fill gates are not placed by script yet (design
+  review, C1).
 - The die-area goal (64,012 um2) rounds the frozen outline (302.4 x 211.68 um,
   64,012.03 um2) down, so `goals` fails by 0.03 um2. The limit misstates the
   outline; the row in `signoff/pending` says so.
