@@ -47,7 +47,7 @@ and 213 router violations, most of them in the west column channel between
 tiles 2 and 3, where the split buffers crowded the result buffer. These
 changes are withdrawn (commit 2fb312e), so the flow is the tenth run's
 again, and no release was made from that run. Run again from that build's
-global placement, the current flow signed off figure for figure as the
+global placement, the restored flow signed off figure for figure as the
 tenth run (fourteenth routed run: `SIGNOFF OPEN`, every failing check in
 `signoff/pending`, the record check equal). A split of late clock tree
 nets was routed too (thirteenth run) and withdrawn after its review.
