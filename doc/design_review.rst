@@ -844,3 +844,68 @@ reached no violation, LVS found no short or open, and the incremental route
 left every net routed (``routing`` opens 0 of 26,077). Not done: the stop
 FLW-0908, for a sink the timer cannot find by name, has not been seen to
 fire on a bad input.
+
+Repair ECO with an incremental route
+------------------------------------
+
+Weaknesses of ``flow/top/eco_route.tcl``, found on its trials on the
+seventeenth routed run's database (record "neva_mac ECO on the routed top",
+Repair ECO with an incremental route) and by reading the script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - finding and case
+     - status
+   * - H1
+     - ``repair_design`` puts repeaters where a route crosses a tile; with
+       no rows there the legalizer took them to the next channel, up to
+       57 um off, and the nets ran back across the tile: ``res_data[98]``
+       missed setup by 199.4 ps at sign-off (trial e1).
+     - Fixed: slew is mended by sizing drivers only, and setup repair does
+       no buffering (trial e2).
+   * - H2
+     - Registers keep their size: an upsized result buffer register found
+       no room within the legalizer's reach in the west column channel
+       (DPL-0036). A net driven straight from a register keeps its slew
+       miss.
+     - Open; the nets are counted in FLW-0997 and sign-off's slew items.
+   * - H3
+     - Sizing a driver up loads its own input net more. The second sizing
+       pass catches that within the stage, but the threshold-voltage ECO
+       after it does not look at slew.
+     - Open.
+   * - H4
+     - Every cell but the changed ones is held, so a changed cell that
+       finds no room nearby moves far: in trial e2, 7 of 331 changed cells
+       moved over 10 um (FLW-0998), the farthest the sized-up driver of the
+       result buffer's 58 load enables, 81.5 um into the next column
+       channel; its sinks saw 530 ps of slew and the result buffer's paths
+       lost up to 67 ps of setup at sign-off (-89.5 ps against -22.7 ps).
+     - Open: the stage is left out of ``make top-eco`` (``TOP_ECO_ROUTE``
+       = 0). A changed cell moved more than a few micrometres should go
+       back to its size and place; not written yet.
+   * - H5
+     - The detailed router does not route only the destroyed nets: its
+       first pass counted 9,940 violations (a full route 14,297) and the
+       stage took about as long as a full route (39 minutes at 6 threads).
+     - Note only; the wires of untouched nets start where they were.
+   * - H6
+     - The 1.15 wire-capacitance factor for the estimate of changed nets was
+       measured on one database (every tenth signal net of the seventeenth
+       run), and does not cover routes longer than their estimate.
+     - Open.
+   * - H7
+     - The stops FLW-0918 (fewer than seven platform wire values found to
+       scale) and FLW-0935 (unrouted nets after the incremental route) have
+       not been seen to fire on a bad input.
+     - Open.
+   * - H8
+     - The detailed router stopped on a pin without access
+       (DRT-1231, ``u_weight_buffer.east_data[36]`` scan enable) on a net
+       the repair had not touched, ten minutes into the eighteenth run's
+       repair ECO.
+     - Fixed: the stage destroys that net's wires too and runs the router
+       again in the same session, at most three times (FLW-0919); seen to
+       resume once on that run.

@@ -37,8 +37,9 @@ notes, Hand-off views).
      - ``make top-abstract`` (LEF)
    * - ECO
      - none
-     - ``make top-eco`` (flavour swaps), ``make top-eco-reroute`` (repair and
-       a new route); see below for which one sign-off reads
+     - ``make top-eco`` (repair with an incremental route, then flavour
+       swaps), ``make top-eco-reroute`` (repair and a new route, trials
+       only); see below
 
 Repair on the top
 -----------------
@@ -64,13 +65,20 @@ at most 40 sinks, each driven by a BUFx4f at its centre
 (``flow/top/fanout_split.tcl``; 11 nets and 30 buffers on the fourteenth
 run's tree stage, 7 of those nets the result buffer's load and select
 nets), since the estimate on global routes still read the select nets
-inside their slew limit. It then runs ``repair_design``, and
+inside their slew limit. It then runs ``repair_design`` with a 15% slew
+and load margin (``TOP_GRT_SLEW_MARGIN``; 83 of the seventeenth run's 145
+nets with routed slew misses were within a fifth of the limit), and
 ``repair_timing`` with the flow's margins and without buffer removal
 (5 ps of hold), moves new hold chains to their loads as the tree stage
 does, legalizes, and routes only the changed nets again with the router's
 incremental mode. The tree's non-default rules (double spacing on its 25
 root nets) come off first, because with them the incremental route took
-them off one congested net at a time for over 20 minutes. A full second
+them off one congested net at a time for over 20 minutes, and go back on
+when the incremental route has ended (FLW-0917), so that the detailed
+router keeps the root nets at their spacing. Both the start and the end of
+each incremental route allow congestion: the repair's own updates of the
+routes run under the start's setting, and stopped on the overflow once it
+was not given (GRT-0232, first start of the eighteenth run). A full second
 global route was tried instead and came out 5% longer, with overflow,
 although the repair had moved the placement by 0.1% of its wire. The
 stage prints its own figures (FLW-0905): an estimate read back later from
@@ -78,9 +86,9 @@ the guide file loses the wire of some nets (the select net ``net6480``
 read 0 fF of wire that way, against 16 fF from placement and about 30 fF
 routed), so global-route figures in the records that came from such a
 session read too well on those nets. Without their double spacing the root
-nets were routed again with more load, and the whole tree arrives about
-30 ps later at SS than in the fourteenth run (sixteenth and seventeenth
-routed runs); port budgets count from the mean arrival, so only the skew
+nets were routed with more load in the sixteenth and seventeenth routed
+runs, and the whole tree arrived about 30 ps later at SS than in the
+fourteenth run; port budgets count from the mean arrival, so only the skew
 between groups matters there.
 
 The detailed router runs up to twenty passes
@@ -95,15 +103,56 @@ ECO stage
 The flow repairs timing with placement parasitics after the clock tree and
 with global-route parasitics after global routing (above), so what the
 detailed route adds to those estimates is never repaired in the main flow.
-The ECO stage is there to mend it. Both of its scripts start from the base variant's
-routed database (``5_route.odb`` and its SDC), copied into a variant of its
-own, ``eco``, and the flow's final stage then writes the variant's fill,
-reports and GDS.
+The ECO stage is there to mend it. Its scripts start from the base variant's
+routed database (``5_route.odb``, its SDC and final SPEF), copied into a
+variant of its own, ``eco``, and the flow's final stage then writes the
+variant's fill, reports and GDS. ``make top-eco`` runs the threshold-voltage
+ECO (``flow/top/eco_vt.tcl``) on the base variant's routed database and
+final SPEF. With ``TOP_ECO_ROUTE=1`` it runs three scripts in turn:
 
-``make top-eco`` runs ``flow/top/eco_vt.tcl``, which swaps cells between the
+1. ``flow/top/eco_route.tcl``, the repair ECO with an incremental route
+   (below);
+2. ``flow/top/eco_extract.tcl``, which extracts that database in a session
+   of its own and writes its SPEF;
+3. ``flow/top/eco_vt.tcl`` on the repaired database and its SPEF.
+
+The repair ECO is not in the default chain: on the seventeenth run's
+database it mended slew and hold, but lost setup where a changed cell
+found no room near its place, and once because the legalizer moved an
+upsized buffer of the result buffer's load net 81.5 um into the next
+column channel (record "neva_mac ECO on the routed top", Repair ECO with
+an incremental route).
+
+``flow/top/eco_route.tcl``:
+
+* the base variant's final SPEF is read at both corners; nets that the
+  stage changes are estimated from placement at 1.15 times the platform's
+  wire capacitance, the ratio measured between the extraction and the layer
+  values on the seventeenth run's routed wires of 10 to 60 um
+* the global router's incremental mode starts from the guides stored in the
+  routed database, with the tree's non-default rules taken off (the clock
+  wires are not touched, so the detailed router keeps them)
+* slew: each driver whose net misses 288 ps (320 ps less 10%) at a load is
+  sized up to the smallest larger cell of the same function, flavour and
+  pins that meets it, or the largest there is, in two passes; no cell is
+  added, since a repeater on a net that crosses a tile has no row under it
+  and was legalized up to 57 um off in a trial (record "neva_mac ECO on the
+  routed top"); registers keep their size
+* hold repair (5 ps margin, at most 2% more buffers), each new chain moved
+  to its loads; setup repair by sizing and flavour only (0 ps margin), with
+  no buffering, buffer removal, pin swap or cloning
+* only new and changed cells are legalized, every other cell held; the
+  wires of each net on a changed cell are destroyed, the incremental route
+  ends, and the detailed router routes those nets with the flow's router
+  settings and seed, keeping every other net's wires; where it stops on a
+  pin without access (DRT-1231, on a net the repair did not touch), that
+  net's wires are destroyed too and it runs again, at most three times
+
+The threshold-voltage ECO (``flow/top/eco_vt.tcl``) swaps cells between the
 kit's flavours (SLVT, LVT, RVT):
 
-* the base variant's final SPEF (the same wires) is read at both corners; no
+* the SPEF of the database it reads (``eco_extract.tcl``'s, or the base
+  variant's final SPEF with ``TOP_ECO_ROUTE=0``) is read at both corners; no
   extraction runs in this session, since the extractor re-encodes the nets'
   wires in the database it reads, and a database written after it streamed to
   a GDS without seven short M2 path segments (LVS ``gds/wires`` failed on the
@@ -123,7 +172,8 @@ minute. It cannot add delay where a path has no cell left to slow, such as a
 scan path from one register's output straight into the next one's scan
 input, and it does not touch slew.
 
-``make top-eco-reroute`` runs ``flow/top/eco.tcl``, the repair ECO:
+``make top-eco-reroute`` runs ``flow/top/eco.tcl``, the older repair ECO,
+kept for trials:
 
 * parasitics are extracted from the routed wires and read at both corners
 * clock sinks whose edge is slower than 70 ps at SS get a buffer of their own,
@@ -142,8 +192,13 @@ taken off (without that, it had not ended after 25 minutes), and a full global
 route over the kept wires. Both ran in a few minutes, but the detailed
 router's first pass then counted 440,000 and 490,000 violations at 30% of the
 die, where a full route counts about 18,000 after its whole first pass, and
-both were stopped. So the repair ECO still routes everything again, which
-costs a whole detailed route.
+both were stopped. So ``eco.tcl`` still routes everything again, which
+costs a whole detailed route. ``eco_route.tcl`` differs in where its
+incremental route starts: from the guides stored in the routed database
+rather than a guide file or a new route, with only the touched nets' wires
+destroyed. On the seventeenth run's database its detailed router counted
+9,940 violations after its first pass (a full route: 14,297) and none at
+the end, in 39 minutes at 6 threads, about as long as a full route.
 
 Each ECO runs last because it needs the routed wires: it repairs on the
 extraction of the real routes, which neither the tree stage nor global

@@ -53,25 +53,41 @@ top-final: ## neva_mac: final database, SPEF and GDS with the tile's layout merg
 
 # ECO
 # The routed base database is mended in a variant of its own, whose fill, reports and GDS come
-# from the flow's final stage. The threshold-voltage ECO (top-eco) swaps cells between the kit's
-# flavours, which share footprint and pins, so that no wire changes. The repair ECO
-# (top-eco-reroute) adds and resizes cells and routes the whole design again; it is kept for
-# trials, since its runs made setup worse (record "neva_mac ECO on the routed top").
+# from the flow's final stage. top-eco runs two ECOs in turn: the repair ECO with an incremental
+# route (eco_route.tcl) adds and resizes cells for slew, load, hold and setup and routes only the
+# nets it touched; its database is extracted in a session of its own (eco_extract.tcl); the
+# threshold-voltage ECO (eco_vt.tcl) then swaps cells between the kit's flavours, which share
+# footprint and pins, so that no wire changes. The repair ECO runs only with TOP_ECO_ROUTE=1:
+# its trials mended slew and hold but lost setup where changed cells found no room near their
+# place (record "neva_mac ECO on the routed top", Repair ECO with an incremental route). The
+# older repair ECO (top-eco-reroute) routes the whole design again; it is kept for trials, since
+# its runs made setup worse too.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/neva_mac/eco
 # The signed-off database, GDS and views come from the ECO variant, or from the base variant
 # with TOP_ECO=0.
 TOP_ECO ?= 1
 TOP_FINAL_RESULTS := $(if $(filter 1,$(TOP_ECO)),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
+TOP_ECO_ROUTE ?= 0
 TOP_ECO_VARS = FLOW_VARIANT=eco ECO_HOLD_MARGIN_PS=5 ECO_SETUP_MARGIN_PS=0 ECO_HOLD_GUARD_PS=10 \
-	ECO_SETUP_GUARD_PS=30 ECO_VT_ROUNDS=6 ECO_SLVT_MAX_PERCENT=25
+	ECO_SETUP_GUARD_PS=30 ECO_VT_ROUNDS=6 ECO_SLVT_MAX_PERCENT=25 \
+	ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=10 ECO_MAX_BUFFER_PERCENT=2 ECO_WIRE_CAP_SCALE=$(TOP_ECO_WIRE_CAP_SCALE) \
+	ECO_VT_INPUT=$(if $(filter 1,$(TOP_ECO_ROUTE)),5_1_eco_route,5_0_routed)
+# Routed wire capacitance of this design against the platform's estimate for the same length
+# (record "neva_mac ECO on the routed top", wire capacitance).
+TOP_ECO_WIRE_CAP_SCALE ?= 1.15
 TOP_ECO_REROUTE_VARS = FLOW_VARIANT=eco ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=5 ECO_MAX_BUFFER_PERCENT=20 \
 	ECO_CLOCK_SLEW_PS=70
 
-top-eco: ## neva_mac: swap cell flavours for hold and setup on the routed top, then fill, reports and GDS
+top-eco: ## neva_mac: repair and reroute touched nets, swap cell flavours, on the routed top; then fill, reports and GDS
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_0_routed.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_0_routed.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/5_0_routed.spef
+ifeq ($(TOP_ECO_ROUTE),1)
+	$(TOP_ORFS) $(TOP_ECO_VARS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	$(TOP_ORFS) $(TOP_ECO_VARS) ECO_EXTRACT_INPUT=5_1_eco_route run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_extract
+endif
 	$(TOP_ORFS) $(TOP_ECO_VARS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
 	$(TOP_ORFS) $(TOP_ECO_VARS) do-finish do-gds
 

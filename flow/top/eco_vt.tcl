@@ -2,9 +2,11 @@
 # Mends hold and setup on the routed database by swapping cells between the kit's flavours of
 # the same cell (SLVT, LVT, RVT). The flavours share footprint and pins, so no cell moves and
 # no wire changes: the routing stays as the detailed router left it, and only the GDS is
-# written again. Input: the base variant's routed database, copied to 5_0_routed.odb and .sdc
-# by the make target. Output: 5_route.odb and .sdc of this variant, from which the flow's own
-# final stage writes the fill, reports and GDS.
+# written again. Input: $ECO_VT_INPUT.odb, .sdc and .spef of this variant: the repair ECO's
+# database (5_1_eco_route) with the SPEF that eco_extract.tcl wrote, or the base variant's
+# routed database and final SPEF (5_0_routed), which the make target copies. Output:
+# 5_route.odb and .sdc of this variant, from which the flow's own final stage writes the fill,
+# reports and GDS.
 #
 # Hold: on each path that misses the hold margin, the data-path cell with the most setup slack
 # is made one flavour slower (SLVT to LVT, LVT to RVT), if its setup slack stays above the
@@ -15,7 +17,10 @@
 utl::set_metrics_stage "eco_vt__{}"
 set ::eco_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_0_routed.odb 5_0_routed.sdc
+# The input (ECO_VT_INPUT) is the base variant's routed database (5_0_routed), or the repair
+# ECO's (5_1_eco_route) with TOP_ECO_ROUTE=1.
+set eco_vt_input $::env(ECO_VT_INPUT)
+load_design $eco_vt_input.odb $eco_vt_input.sdc
 source $::env(TOP_FLOW)/final_rc.tcl
 set_propagated_clock [all_clocks]
 
@@ -26,13 +31,13 @@ set hold_guard $::env(ECO_HOLD_GUARD_PS)
 set setup_guard $::env(ECO_SETUP_GUARD_PS)
 set rounds $::env(ECO_VT_ROUNDS)
 
-# The wires are those of the base variant, so its final SPEF serves (copied to 5_0_routed.spef
-# by the make target). No extraction runs in this session: OpenRCX re-encodes the nets' wires
-# in the database it extracts, and a database written after it streamed to a GDS that lacked
-# short M2 path segments (seven paths joined by the GDS writer, LVS gds/wires failed).
-set spef $::env(RESULTS_DIR)/5_0_routed.spef
+# The SPEF is that of the input's wires (see above). No extraction runs in this session:
+# OpenRCX re-encodes the nets' wires in the database it extracts, and a database written after
+# it streamed to a GDS that lacked short M2 path segments (seven paths joined by the GDS
+# writer, LVS gds/wires failed).
+set spef $::env(RESULTS_DIR)/$eco_vt_input.spef
 if {![file exists $spef]} {
-  utl::error FLW 936 "ECO: $spef is missing; the base variant's final stage writes it."
+  utl::error FLW 936 "ECO: $spef is missing; eco_extract.tcl or the base variant's final stage writes it."
 }
 foreach corner {slow fast} {
   read_spef -corner $corner $spef

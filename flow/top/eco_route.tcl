@@ -1,0 +1,316 @@
+# REPAIR ECO ON THE ROUTED TOP, WITH AN INCREMENTAL ROUTE
+# Repairs slew, load, hold and setup on the routed database, where the timer reads the wires
+# the detailed router laid, places only the new and resized cells, and routes only the nets
+# those cells touch. Every other net keeps its detailed route. Input: the base variant's routed
+# database and its final SPEF, copied to 5_0_routed.odb, .sdc and .spef by the make target.
+# Output: 5_1_eco_route.odb and .sdc, which the threshold-voltage ECO reads next. make top-eco
+# runs this stage only with TOP_ECO_ROUTE=1 (see mk/flow_top.mk for why).
+#
+# Why a routed ECO: the estimate at global route reads long wires of few sinks too well (the
+# seventeenth routed run's result buffer registers drive 55 um to their res_data port buffers
+# through an INVx1, 567 ps of slew once routed), so what the real wires add is seen only here.
+#
+# The earlier repair ECO (eco.tcl) routed the whole design again and lost setup; its first
+# attempt at an incremental route started from a guide file. Here the global route starts
+# incrementally from the guides that the routed database holds for every net, only the wires
+# of touched nets are destroyed, and the detailed router keeps the wires of every other net.
+#
+# No extraction runs in this session: OpenRCX re-encodes the nets' wires in the database it
+# extracts (see eco_vt.tcl). The next stage extracts the written database in a session of its
+# own (eco_extract.tcl).
+utl::set_metrics_stage "eco_route__{}"
+set ::eco_start [clock seconds]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_routed.odb 5_0_routed.sdc
+source $::env(TOP_FLOW)/final_rc.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The platform's dont-use list plus the flop without a scan twin, as in the flow; the delay
+# cells are freed for hold as in the tree stage.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Nets that the repair makes or changes are estimated from placement. The extraction of the
+# seventeenth routed run's wires read 1.02 to 1.18 times the platform's layer values for the
+# same routed length (record "neva_mac ECO on the routed top"), so the estimate is scaled by
+# ECO_WIRE_CAP_SCALE before the SPEF of the routed wires is read for every other net.
+set scale $::env(ECO_WIRE_CAP_SCALE)
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set scaled 0
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+    set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+    incr scaled
+  } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> r c]} {
+    set_wire_rc -signal -resistance $r -capacitance [expr {$c * $scale}]
+    incr scaled
+  }
+}
+close $rc_file
+if {$scaled != 7} {
+  utl::error FLW 918 "ECO: found $scaled of the platform's 7 signal wire values to scale."
+}
+utl::info FLW 923 "ECO: wire capacitance of new and changed nets estimated at $scale times the platform's."
+estimate_parasitics -placement
+
+set spef $::env(RESULTS_DIR)/5_0_routed.spef
+if {![file exists $spef]} {
+  utl::error FLW 924 "ECO: $spef is missing; the base variant's final stage writes it."
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+proc eco_route_report {tag} {
+  utl::info FLW 925 [format "ECO %s: setup %.1f ps (TNS %.1f ps) at slow; hold %.1f ps slow,\
+    %.1f ps fast; %d slew and %d load violations." $tag \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+    [worst_slack -corner slow -min] [worst_slack -corner fast -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+eco_route_report "before"
+
+# Every cell keeps its place and master unless the repair changes it.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+
+# The routed database holds the global route's guides of every net, so the incremental route
+# starts from them. The tree's non-default rules come off first, as in grt_repair.tcl: the
+# incremental route otherwise takes them off congested clock nets one net at a time. No clock
+# wire is destroyed here, so the detailed router keeps the clock routes as they are.
+source $::env(TOP_FLOW)/pre_global_route.tcl
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+::flow_global_route -start_incremental -allow_congestion
+# The first detailed_placement moves nothing: it sets up the legalizer (see grt_repair.tcl).
+detailed_placement
+
+# SLEW AND LOAD: DRIVERS SIZED UP
+# A first trial repaired slew with repair_design on the seventeenth run's database: 130
+# repeaters went where the route crosses a tile, which has no rows, the legalizer put them up to
+# 57 um off (wire12274 at 113.5 um for a net from 59.6 to 0.4 um), and once routed the
+# res_data[98] path missed setup by 192.8 ps (record "neva_mac ECO on the routed top"). The
+# long nets of this floorplan run over tiles from a channel to the west pins, so the wire is
+# driven from inside by its driver: each driver whose net misses the slew target at a load
+# becomes the smallest larger size of its cell (same function, flavour and pins) that meets
+# it, or the largest there is. No cell is added.
+proc eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+proc eco_larger_sizes {master} {
+  set name [$master getName]
+  if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $name -> stem size f vt]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set other_name [$other getName]
+      if {![regexp "^${stem}x(\[0-9\]+)f?_ASAP7_75t_${vt}\$" $other_name]} continue
+      if {[$other getWidth] <= [$master getWidth] || [eco_dont_use $other_name]} continue
+      lappend sizes [list $other_name [$other getWidth]]
+    }
+  }
+  return [lmap entry [lsort -integer -index 1 $sizes] {lindex $entry 0}]
+}
+proc eco_net_worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+proc eco_slew_nets {target} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    # Registers keep their size: an upsized result buffer register found no room within
+    # reach in the west column channel (DPL-0036), where every other cell is held.
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] || [$inst isDoNotTouch]} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} continue
+    set worst [eco_net_worst_slew $sta_net]
+    if {$worst > $target} { lappend nets [list [$net getName] $worst] }
+  }
+  return [lsort -real -decreasing -index 1 $nets]
+}
+set slew_limit $::env(ECO_SLEW_LIMIT_PS)
+set slew_target [expr {$slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set sized 0
+set short 0
+foreach pass {1 2} {
+  set nets [eco_slew_nets $slew_target]
+  utl::info FLW 984 [format "ECO slew pass %d: %d nets over %.0f ps at a load." $pass [llength $nets] $slew_target]
+  set short 0
+  foreach entry $nets {
+    set net [get_nets [lindex $entry 0]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set met 0
+    set sizes [eco_larger_sizes [$inst getMaster]]
+    foreach size $sizes {
+      replace_cell $cell $size
+      if {[eco_net_worst_slew $net] <= $slew_target} {
+        set met 1
+        break
+      }
+    }
+    if {[llength $sizes]} { incr sized }
+    if {!$met} { incr short }
+  }
+}
+utl::info FLW 997 "ECO: $sized driver sizings for slew; $short nets still over the target after the second pass."
+# The sizing above goes round the parasitics estimator, which then stops the next repair
+# (EST-0104, inconsistent parasitics state). The nets and their wires are unchanged, so the
+# estimate is made again and the routed wires' SPEF read over it once more.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+eco_route_report "after slew sizing"
+
+# HOLD AND SETUP
+# Hold cells go to their loads (hold_cells.tcl); setup is repaired by sizing and flavour only,
+# for the reason above, and may not break hold.
+source $::env(TOP_FLOW)/hold_cells.tcl
+set ::hold_before {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} { dict set ::hold_before [$inst getName] 1 }
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
+  -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
+move_hold_chains_to_loads 10
+eco_route_report "after hold repair"
+# Buffer removal is skipped as well: with the incremental route started from the stored guides,
+# a net merged by the removal of a buffer stopped the route (GRT-0703, no segment at the pin).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal
+eco_route_report "after setup repair"
+
+# PLACEMENT OF THE CHANGED CELLS
+# Cells that kept their master and place are held; only new and resized cells are legalized.
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+utl::info FLW 926 "ECO: [llength $changed] new or changed cells."
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+# How far legalization took the changed cells from where the repair put them.
+set far 0
+set farthest 0.0
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [lindex [dict get $before $name] 1] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set farthest [expr {max($farthest, $moved)}]
+  if {$moved > 10} { incr far }
+}
+utl::info FLW 998 [format "ECO: %d of the changed cells moved over 10 um in legalization, the farthest %.1f um." $far $farthest]
+
+# INCREMENTAL ROUTE
+# The wires of every net on a new or changed cell are destroyed, so that the global route
+# gives them new guides and the detailed router routes them; every other net keeps its wires.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+# The resizer's own repairs already hand their nets to the incremental route, which takes
+# their wires off; the count here is of the wires that were still there.
+utl::info FLW 927 "ECO: [dict size $touched] nets touched; the wires of $destroyed of them destroyed here."
+::flow_global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_1_eco_route_congestion.rpt
+utl::info FLW 928 "ECO: global route done after [expr {[clock seconds] - $::eco_start}] s."
+
+# The routed state before the detailed route is kept, so that a stop in it can be resumed.
+write_db $::env(RESULTS_DIR)/5_1_eco_route_grt.odb
+
+# A pin whose access the changed cells took stops the detailed router (DRT-1231), on nets the
+# repair did not touch (eighteenth routed run: the scan enable pin of a weight buffer register).
+# Those nets' wires are destroyed too, and the router runs again, at most three times.
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_1_eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/5_1_eco_route_maze.log \
+  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set drt_log $::env(LOG_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco_route"}].log
+set tries 0
+while {[catch {detailed_route {*}$drt_args} drt_error]} {
+  incr tries
+  if {$tries > 3 || ![string match *DRT-1231* $drt_error] || ![file exists $drt_log]} {
+    error $drt_error
+  }
+  set log_file [open $drt_log]
+  set log_text [read $log_file]
+  close $log_file
+  set freed 0
+  foreach {- pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
+    set split [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+    if {$inst eq "NULL"} {
+      utl::error FLW 999 "ECO: instance of $pin_name not found."
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  utl::info FLW 919 "ECO: detailed route stopped on a pin without access (DRT-1231); the wires of\
+    $freed more nets destroyed, route $tries of 3 again."
+}
+utl::info FLW 929 "ECO: detailed route done after [expr {[clock seconds] - $::eco_start}] s."
+if {![design_is_routed]} {
+  utl::error FLW 935 "ECO: the design has unrouted nets after the incremental route."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_1_eco_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_eco_route.sdc
