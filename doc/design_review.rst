@@ -821,13 +821,18 @@ apply to it.
        run), since the late groups moved more than the mean. Clock slew
        stays met (49.8 ps at TT).
      - Open. Taking the rules off only the nets that the incremental route
-       touches was not tried.
+       touches was not tried. Putting them back on every root net after the
+       incremental route (eighteenth routed run) made the tree 32 ps earlier
+       on the mean but left the result buffer's far leaves where they were:
+       skew 74.2 ps with 236 over, so it was taken out again.
    * - G4
      - The estimate on global routes still reads long wires of few sinks
        too well: about half the 366 slew misses are result buffer
        registers that drive 55 um to their ``res_data`` port buffers, which
        ``repair_design`` on the same estimate left alone.
-     - Open.
+     - Open. A 15% slew margin here (eighteenth run) left 329 misses at SS;
+       sizing the drivers up on the routed database (repair ECO trial e2)
+       left 168 but lost setup (H4).
    * - G5
      - The split's threshold (2,500 sinks x um) was set on one database;
        three load-or-hold nets of 34 to 58 sinks lie under it and keep

@@ -65,20 +65,21 @@ at most 40 sinks, each driven by a BUFx4f at its centre
 (``flow/top/fanout_split.tcl``; 11 nets and 30 buffers on the fourteenth
 run's tree stage, 7 of those nets the result buffer's load and select
 nets), since the estimate on global routes still read the select nets
-inside their slew limit. It then runs ``repair_design`` with a 15% slew
-and load margin (``TOP_GRT_SLEW_MARGIN``; 83 of the seventeenth run's 145
-nets with routed slew misses were within a fifth of the limit), and
+inside their slew limit. It then runs ``repair_design``, and
 ``repair_timing`` with the flow's margins and without buffer removal
 (5 ps of hold), moves new hold chains to their loads as the tree stage
 does, legalizes, and routes only the changed nets again with the router's
 incremental mode. The tree's non-default rules (double spacing on its 25
 root nets) come off first, because with them the incremental route took
-them off one congested net at a time for over 20 minutes, and go back on
-when the incremental route has ended (FLW-0917), so that the detailed
-router keeps the root nets at their spacing. Both the start and the end of
-each incremental route allow congestion: the repair's own updates of the
-routes run under the start's setting, and stopped on the overflow once it
-was not given (GRT-0232, first start of the eighteenth run). A full second
+them off one congested net at a time for over 20 minutes. Both the start
+and the end of each incremental route allow congestion: the repair's own
+updates of the routes run under the start's setting, and stopped on the
+overflow once it was not given (GRT-0232, first start of the eighteenth
+run). The eighteenth routed run put the rules back on after the
+incremental route and repaired slew with a 15% margin; its port-register
+skew grew from 57.8 to 74.2 ps and its router left 2 violations, so both
+changes were taken out again (record "neva_mac routing", Eighteenth routed
+run). A full second
 global route was tried instead and came out 5% longer, with overflow,
 although the repair had moved the placement by 0.1% of its wire. The
 stage prints its own figures (FLW-0905): an estimate read back later from
@@ -86,10 +87,10 @@ the guide file loses the wire of some nets (the select net ``net6480``
 read 0 fF of wire that way, against 16 fF from placement and about 30 fF
 routed), so global-route figures in the records that came from such a
 session read too well on those nets. Without their double spacing the root
-nets were routed with more load in the sixteenth and seventeenth routed
-runs, and the whole tree arrived about 30 ps later at SS than in the
-fourteenth run; port budgets count from the mean arrival, so only the skew
-between groups matters there.
+nets are routed with more load, and the whole tree arrived about 30 ps
+later at SS than in the fourteenth run (sixteenth and seventeenth routed
+runs); port budgets count from the mean arrival, so only the skew between
+groups matters there.
 
 The detailed router runs up to twenty passes
 (``DETAILED_ROUTE_END_ITERATION`` = 19). Its passes from the fifth on take

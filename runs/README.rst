@@ -401,6 +401,36 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 0
      - 64,012
      - neva_mac_route.rst
+   * - top, repair ECO with an incremental route, trial e1 (repeaters for slew), on the seventeenth run's routed database, 6 threads
+     - neva_mac
+     - sign-off (SIGNOFF FAIL: slack, clocks, electrical, goals open; record)
+     - -199.4
+     - -3,490
+     - -4.9
+     - n/a
+     - 0
+     - 64,012
+     - neva_mac_eco.rst
+   * - top, repair ECO with an incremental route, trial e2 (drivers sized for slew), on the seventeenth run's routed database, 6 threads
+     - neva_mac
+     - sign-off (SIGNOFF FAIL: slack, clocks, electrical, goals open; record)
+     - -89.5
+     - -3,751
+     - -2.1 (-0.9 at SS)
+     - n/a
+     - 0
+     - 64,012
+     - neva_mac_eco.rst
+   * - top, eighteenth routed run (tree's rules put back and 15% slew margin on global routes, both taken out again), fourteenth run's tree stage, 6 threads, ECO variant (flavour swaps only)
+     - neva_mac
+     - sign-off (SIGNOFF FAIL: routing; slack, clocks, electrical, goals open)
+     - -16.6
+     - -58
+     - -6.8 (-1.3 at SS)
+     - 0
+     - 2
+     - 64,012
+     - neva_mac_route.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the

@@ -236,3 +236,114 @@ on the variant passed ``gds/wires`` (6 of 7 items; the seventh is the
 router's shorts of the base route, which the variant keeps). The figures are
 the stage's own STA; ``make signoff`` now runs the stage and signs off its
 variant.
+
+Repair ECO with an incremental route
+------------------------------------
+
+``flow/top/eco_route.tcl`` repairs the routed top and routes only the nets
+it touched. It reads the base variant's final SPEF, starts the global
+router's incremental mode from the guides that the routed database holds
+for every net (25,821 of 26,079 nets have guides and wires in the
+seventeenth run's ``5_route.odb``), repairs, legalizes only new and changed
+cells with every other cell held, ends the incremental route and runs the
+detailed router, which keeps the wires of every untouched net. The database
+is extracted in a session of its own (``flow/top/eco_extract.tcl``), and the
+threshold-voltage ECO then runs on it. ``make top-eco`` runs the three
+stages in turn. Both trials below started from the seventeenth routed run's
+routed database (commit 61534d0) at 6 threads.
+
+Wire capacitance. Before the trials, the routed wires of every tenth signal
+net of that database (2,188 nets) were compared with the platform's layer
+values for the same routed length per layer: the extraction reads 1.07
+times the layer values on nets under 10 um, 1.18 and 1.15 times on nets of
+10 to 30 and 30 to 60 um, and 1.02 times above 60 um. New and changed nets
+are therefore estimated at 1.15 times the platform's capacitance
+(``TOP_ECO_WIRE_CAP_SCALE``). The slew misses themselves come from length,
+not from capacitance per micron: the result buffer registers' nets to their
+``res_data`` port buffers span about 60 um and were routed 80 to 180 um
+long, partly on M6 and M7 over the west tiles.
+
+Trial e1: ``repair_design`` for slew. The stage's own figures
+(``5_4_eco_route.log``, placement estimate for the new nets):
+
+.. code-block:: text
+
+   [INFO FLW-0925] ECO before: setup -75.6 ps (TNS -1346.1 ps) at slow; hold -9.1 ps slow, -5.8 ps fast; 371 slew and 0 load violations.
+   [INFO RSZ-0038] Inserted 130 buffers in 161 nets.
+   [INFO FLW-0925] ECO after setup repair: setup 0.4 ps (TNS 0.0 ps) at slow; hold 1.8 ps slow, 3.3 ps fast; 0 slew and 0 load violations.
+   [INFO FLW-0927] ECO: 608 nets touched; the wires of 394 of them destroyed.
+   [INFO FLW-0929] ECO: detailed route done after 2326 s.
+
+The detailed router ended with no violation (9,940 after its first pass,
+14,297 in a full route of the same design). Sign-off of the variant
+(``build/signoff/neva_mac_e1``, not recorded) read setup -199.4 ps at SS on
+``res_data[98]``, -167.0 ps on ``res_ready`` into the skid buffer, hold
+-4.9 ps at FF (7 endpoints), 141 slew pins at SS (worst 1,097 ps at
+``output2622/A``), port-register skew 57.5 ps (178 over); routing, LVS and
+the deck passed. Cause, read from the path: ``repair_design`` put its
+repeaters where the route crosses a tile, which has no rows, and the
+legalizer took them to the next channel, up to 57 um off
+(``wire12274`` at 113.5 um, on a net from 59.6 um to the pin at 0.4 um), so
+the new nets ran back across the tile. The first version of the stage also
+stopped once in setup repair: with the incremental route started from the
+stored guides, a buffer removal left a net without a segment at its pin
+(GRT-0703); buffer removal is now skipped there.
+
+Trial e2: drivers sized up for slew, setup repaired by sizing and flavour
+only, no buffer added except hold cells (the stage as committed, without
+the resumption after DRT-1231, which this trial did not meet). The stage's
+own figures:
+
+.. code-block:: text
+
+   [INFO FLW-0984] ECO slew pass 1: 209 nets over 288 ps at a load.
+   [INFO FLW-0997] ECO: 209 driver sizings for slew; 5 nets still over the target after the second pass.
+   [INFO FLW-0925] ECO after slew sizing: setup -75.6 ps (TNS -1271.1 ps) at slow; hold -9.1 ps slow, -5.8 ps fast; 52 slew and 0 load violations.
+   [INFO FLW-0925] ECO after setup repair: setup 0.1 ps (TNS 0.0 ps) at slow; hold -0.2 ps slow, 0.7 ps fast; 57 slew and 0 load violations.
+   [INFO FLW-0926] ECO: 331 new or changed cells.
+   [INFO FLW-0998] ECO: 7 of the changed cells moved over 10 um in legalization, the farthest 81.5 um.
+   [INFO FLW-0929] ECO: detailed route done after 4054 s.
+
+The detailed router's passes: 8,628, 1,745, 1,248, 598, 455, 363, 261, 237,
+199, 190, 148, 31, 5, 5, 1, 1, 0. Read on the extracted database, the
+threshold-voltage ECO after it began at setup -161.1 ps, hold -3.9 ps and
+166 slew violations (``5_4_eco_vt.log``), against -75.6 ps, -9.1 ps and 371
+on the base. The trial ran twice: the first run stopped after its detailed
+route, on a script edited while it ran, and wrote no database.
+
+Sign-off of the trial's ECO variant (``build/signoff/neva_mac_e2``, not
+recorded), against the seventeenth run's threshold-voltage ECO alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - seventeenth run
+     - trial e2
+   * - setup at SS
+     - -22.7 ps, 1 endpoint
+     - -89.5 ps, 91 endpoints (``res_ready`` into ``skid_data[93]``)
+   * - hold at SS / TT / FF
+     - -5.1 / -6.1 / -7.6 ps (5, 6, 15 endpoints)
+     - -0.9 / -0.3 / -2.1 ps (5, 1, 9 endpoints)
+   * - slew over 320 ps at SS / TT / FF
+     - 366 / 71 / 42 pins
+     - 168 / 66 / 65 pins (worst 545 ps at SS)
+   * - port-register skew at SS
+     - 57.8 ps, 179 over
+     - 58.4 ps, 177 over
+   * - routing, LVS, deck
+     - pass
+     - pass
+
+Slew at SS fell by half and hold by two thirds, but setup lost 67 ps on
+the result buffer's paths, so the stage is not in the default chain.
+
+Cause of the setup loss, read from the paths: the farthest move is
+``place6487``, the BUFx6f that drives the result buffer's 58 load enables
+(``net6486``). Sized up, it found no room in the west column channel with
+every other cell held, and the legalizer put it at (113.5, 88.6) um, 81.5 um
+from (58.7, 61.8) um, in the next column channel; its sinks at x about
+55 um then saw 530 ps of slew, and ``res_data[249]`` missed setup by
+83.7 ps. The next step is a check after legalization: a resized cell
+that moved more than a few micrometres goes back to its size and place.

@@ -100,8 +100,6 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 export TOP_SPLIT_FANOUT = 40
 export TOP_SPLIT_LOAD_SPAN = 2500
 export TOP_SPLIT_CELL = BUFx4f_ASAP7_75t_L
-# Slew and load margin (percent) of the repair on global routes (grt_repair.tcl).
-export TOP_GRT_SLEW_MARGIN = 15
 # Global routing has not reached zero overflow on this floorplan (record "neva_mac routing").
 # It stops after ten extra rounds and hands the rest to the detailed router, whose own
 # rounds are capped so that a run ends with its violations counted.

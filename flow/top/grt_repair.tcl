@@ -35,26 +35,16 @@ proc grt_repair_report {tag} {
 # routed. The
 # incremental route took the tree's non-default rules off congested clock nets one net at a
 # time (GRT-0273) for over 20 minutes, so the rules come off every net before it starts.
-# The rules go back on once the incremental route has ended, so that the detailed router keeps
-# the tree's root nets at their spacing: without them the seventeenth routed run's tree arrived
-# about 30 ps later at SS and more port registers fell outside their window.
+# Both the start and the end allow congestion: the repair's own updates of the routes run
+# under the start's setting, and with overflow left there they stopped the stage (GRT-0232).
 proc grt_repair_incremental {body} {
-  set rules {}
   foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      lappend rules $net $rule
-      $net setNonDefaultRule NULL
-    }
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
   }
   ::flow_global_route -start_incremental -allow_congestion
   uplevel 1 $body
   ::flow_global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
-  foreach {net rule} $rules {
-    $net setNonDefaultRule $rule
-  }
-  utl::info FLW 917 "Non-default rules put back on [expr {[llength $rules] / 2}] nets."
   log_cmd estimate_parasitics -global_routing
 }
 
@@ -67,11 +57,7 @@ grt_repair_report "before repair"
 grt_repair_incremental {
   detailed_placement
   source $::env(TOP_FLOW)/fanout_split.tcl
-  # The margin covers part of what the estimate still reads too well: this stage's estimate
-  # read 232 slew misses in the seventeenth routed run, and its routed database 145 nets with
-  # misses (366 pins at SS), 83 of them within a fifth of the limit (among them buffers of
-  # the tree stage driving 250 to 310 um on M6). What remains is left to the ECO stage.
-  repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN)
+  repair_design_helper
   detailed_placement
 }
 grt_repair_report "after the split and slew and load repair"

@@ -65,6 +65,19 @@ window), no router violation, LVS and the deck clean, and static drop
 `signoff/pending`, which describes this run. It is not a clean-checkout
 run and not part of the release.
 
+Two later attempts did not beat it, and are kept as trials
+(runs/neva_mac_eco.rst, runs/neva_mac_route.rst, Eighteenth routed run):
+a repair ECO on the routed top that routes only the nets it changes
+(`flow/top/eco_route.tcl`, run by `make top-eco TOP_ECO_ROUTE=1`; on the
+seventeenth run's database it took the SS slew misses from 366 to 168 pins
+and hold to -2.1 ps, but setup to -89.5 ps, because an upsized buffer of
+the result buffer was legalized 81.5 um away), and the tree's non-default
+rules put back after the repair on global routes with a 15% slew margin
+(eighteenth routed run: setup -16.6 ps, but port-register skew 74.2 ps and
+2 router violations). Both global-route changes are out again, so the
+current flow routes the top as commit 61534d0 did; `make top-eco` runs the
+threshold-voltage ECO alone by default.
+
 ## Targets and results
 
 Figures are from the release run (commit d526841) unless the row says
@@ -155,7 +168,11 @@ its figure and reason. The larger ones:
   split on the global routes. The threshold-voltage ECO, the chain's last
   stage, cannot slow a path with no cell between two registers, and the
   repair ECO (`make top-eco-reroute`) costs a whole new detailed route and
-  made setup worse in both its runs (runs/neva_mac_eco.rst).
+  made setup worse in both its runs (runs/neva_mac_eco.rst). The repair ECO
+  that routes only the nets it changes (`TOP_ECO_ROUTE=1`) made setup worse
+  too (-199.4 and -89.5 ps in its two trials), where changed cells found no
+  room near their place; a cell moved over a few micrometres should go back
+  to its size and place first (design review H4).
 - Slew: 366 pins over 320 ps at SS in the seventeenth run (459 before the
   split). Read with the flow's own extraction, about half of the pins over
   lie on nets of two to four sinks in and beside the west column channel:
@@ -163,7 +180,9 @@ its figure and reason. The larger ones:
   `res_data` port buffers at the west edge and their load-or-hold muxes.
   The rest are on three load-or-hold nets of 34 to 58 sinks below the
   split's threshold and on short nets in the spine. The estimate on global
-  routes reads these wires too well, as it did the select nets.
+  routes reads these wires too well, as it did the select nets. Sizing
+  the drivers up on the routed database (trial e2) took the misses at SS
+  to 168 pins, and a 15% margin on global routes (eighteenth run) to 329.
 - Port-register skew: 57.8 ps at SS in the seventeenth run, with 179 of
   2,692 port registers outside the 47 ps window, all of them late (63.8 ps
   and 139 in the tenth and fourteenth runs). The whole tree arrives about
@@ -179,7 +198,11 @@ its figure and reason. The larger ones:
   did worse earlier (runs/neva_mac_cts.rst). A branch of its own for the
   column channel's far leaves, tried by hand at the tree stage, brought the
   result buffer inside the window but pushed more staging registers out;
-  balancing inside the gated trees comes first.
+  balancing inside the gated trees comes first. Read on the routed
+  database, the far leaves of that channel net see 146 to 162 ps of input
+  slew and about 55 ps of leaf delay, against 33 to 41 ps elsewhere; with
+  the root nets' double spacing put back (eighteenth run) the rest of the
+  tree arrived 32 ps earlier and the skew grew to 74.2 ps.
 - Routing: with twenty router passes the current flow routes without a
   violation (seventeenth run); the tenth and fourteenth runs, capped at
   eight passes, left 13 violations and 1 LVS short in the west column
