@@ -431,6 +431,16 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 2
      - 64,012
      - neva_mac_route.rst
+   * - top, eighteenth routed run with the repair ECO with an incremental route (``TOP_ECO_ROUTE=1``, resumed after DRT-1231), 6 threads
+     - neva_mac
+     - sign-off (SIGNOFF FAIL: routing, LVS, record; slack, clocks, electrical, goals open)
+     - -100.8
+     - -2,221
+     - -7.4 (-4.4 at SS)
+     - 0
+     - 3 (1 short)
+     - 64,012
+     - neva_mac_route.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the
