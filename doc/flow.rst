@@ -130,6 +130,10 @@ an incremental route).
   stage changes are estimated from placement at 1.15 times the platform's
   wire capacitance, the ratio measured between the extraction and the layer
   values on the seventeenth run's routed wires of 10 to 60 um
+* clock flavours for the port-register window first, as in the
+  threshold-voltage ECO below, with the SDC read again after them, so that
+  the repairs see the clock arrivals the design will have; the swapped tree
+  cells count as unchanged, and their wires stay
 * the global router's incremental mode starts from the guides stored in the
   routed database, with the tree's non-default rules taken off (the clock
   wires are not touched, so the detailed router keeps them)
@@ -139,10 +143,15 @@ an incremental route).
   added, since a repeater on a net that crosses a tile has no row under it
   and was legalized up to 57 um off in a trial (record "neva_mac ECO on the
   routed top"); registers keep their size
-* hold repair (5 ps margin, at most 2% more buffers), each new chain moved
+* hold repair (10 ps margin, at most 2% more buffers), each new chain moved
   to its loads; setup repair by sizing and flavour only (0 ps margin), with
   no buffering, buffer removal, pin swap or cloning
-* only new and changed cells are legalized, every other cell held; the
+* only new and changed cells are legalized, every other cell held; a
+  resized cell that legalization moves more than 5 um goes back to its
+  former master, place and orientation and is held there, and the other
+  changed cells are legalized again around it, until none moves that far
+  (at most eight rounds; on the seventeenth run's database 16, 9, 2 and 1
+  cells went back in four rounds); the
   wires of each net on a changed cell are destroyed, the incremental route
   ends, and the detailed router routes those nets with the flow's router
   settings and seed, keeping every other net's wires; where it stops on a
@@ -152,6 +161,26 @@ an incremental route).
 The threshold-voltage ECO (``flow/top/eco_vt.tcl``) swaps cells between the
 kit's flavours (SLVT, LVT, RVT):
 
+* clock flavours for the port-register window
+  (``flow/top/clock_flavours.tcl``): sign-off holds every register on a
+  port path within 47.15 ps (5% of the period) of their mean clock arrival
+  at every corner. A port register more than 40 ps after the mean at SS, or
+  one whose data inputs miss the hold margin (a late clock takes its fill
+  input's hold with it, since the input's minimum delay counts from the
+  mean), counts as late; one more than 40 ps before the mean as early. The
+  tree cell that drives a late register's clock pin becomes one flavour
+  faster; where it has no faster flavour left, the cell above it is taken,
+  and so on up the tree. An early register's own clock-pin driver becomes
+  one flavour slower, and nothing above it: in a trial, slowing two levels
+  above an early weight staging register moved 189 staging registers later,
+  and their fill inputs' hold fell from -6.6 to -21.2 ps at SS. A cell
+  changes only if no SRAM or tile is below it and every port register below
+  it stays inside 40 ps after a 15 ps change the other way. Up to six
+  rounds; the SDC is read again before the first (the reference register
+  that the written SDC names was picked before routing), after each round
+  and after each kind of flavour round below, and the SPEF after it, since
+  port delays count from the mean, which moves, and a load that the SDC
+  sets is timed wrongly until the SPEF is read again
 * the SPEF of the database it reads (``eco_extract.tcl``'s, or the base
   variant's final SPEF with ``TOP_ECO_ROUTE=0``) is read at both corners; no
   extraction runs in this session, since the extractor re-encodes the nets'
@@ -165,7 +194,8 @@ kit's flavours (SLVT, LVT, RVT):
 * on each path under the setup margin (0 ps), the data-path cell with the
   most hold slack becomes one flavour faster, if that slack is over 10 ps
 * one cell a path a round, up to six rounds, hold again at the end; clock
-  tree cells, clock gates, SRAMs and the tiles are never swapped
+  tree cells and clock gates change only for the port-register window, and
+  SRAMs and the tiles are never swapped
 
 The flavours of a cell share footprint and pins, so no cell moves and no wire
 changes: the routing is the detailed router's, and the stage takes about a

@@ -73,10 +73,34 @@ proc eco_route_report {tag} {
 }
 eco_route_report "before"
 
+# CLOCK FLAVOURS FOR THE PORT-REGISTER WINDOW
+# The tree cells change flavour first (clock_flavours.tcl), so that the repairs below see the
+# clock arrivals that the design will have; the threshold-voltage ECO after this one then finds
+# little or nothing to change. Port delays count from the registers' mean clock arrival, so the
+# SDC is read again (the tree is built), then the estimate and the routed wires' SPEF. The
+# swapped tree cells keep footprint, pins and place, so they count as unchanged below and their
+# wires stay.
+source $::env(TOP_FLOW)/clock_flavours.tcl
+proc eco_route_constraints {} {
+  set ::clock_tree_built 1
+  uplevel #0 {source $::env(TOP_SDC_FILE)}
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::spef
+  }
+}
+# The loaded SDC names the reference register picked when it was written; it is picked again
+# now, on the routed wires, as sign-off does.
+eco_route_constraints
+clock_flavour_window $::env(ECO_CLOCK_LATE_PS) $::env(ECO_CLOCK_EARLY_PS) \
+  $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_CLOCK_RESERVE_PS) 6 eco_route_constraints
+eco_route_report "after clock flavours"
+
 # Every cell keeps its place and master unless the repair changes it.
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 remove_fillers
@@ -194,7 +218,7 @@ set ::hold_before {}
 foreach inst [$block getInsts] {
   if {[string match hold* [$inst getName]]} { dict set ::hold_before [$inst getName] 1 }
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
+repair_timing -hold -hold_margin $::env(ECO_ROUTE_HOLD_MARGIN_PS) \
   -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
 move_hold_chains_to_loads 10
 eco_route_report "after hold repair"
@@ -239,6 +263,65 @@ foreach inst $changed {
   if {$moved > 10} { incr far }
 }
 utl::info FLW 998 [format "ECO: %d of the changed cells moved over 10 um in legalization, the farthest %.1f um." $far $farthest]
+
+# GUARD ON LEGALIZATION
+# A resized cell that legalization takes far from its place drives its nets from where the
+# repair did not time it: in trial e2 an upsized buffer went 81.5 um off and setup fell to
+# -89.5 ps (design review H4). Such a cell goes back to its former master, place and
+# orientation, which held it legally among the unchanged cells, and is held there; the other
+# changed cells are legalized again around it. Repeated until none moves over ECO_MAX_MOVE_UM,
+# at most eight rounds. New cells (hold cells) have no former place and are only counted.
+set max_move $::env(ECO_MAX_MOVE_UM)
+set reverted_all [dict create]
+for {set round 1} {$round <= 8} {incr round} {
+  set reverted {}
+  foreach inst $changed {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict exists $reverted_all $name]} continue
+    lassign [dict get $before $name] master0 loc0 orient0
+    lassign $loc0 x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) <= $max_move} continue
+    if {[[$inst getMaster] getName] ne $master0} {
+      set master [[ord::get_db] findMaster $master0]
+      if {$master eq "NULL" || ![$inst swapMaster $master]} {
+        utl::error FLW 917 "ECO: $name cannot go back to $master0."
+      }
+    }
+    $inst setOrient $orient0
+    $inst setLocation $x0 $y0
+    lappend reverted $inst
+    dict set reverted_all $name $inst
+  }
+  utl::info FLW 914 "ECO guard round $round: [llength $reverted] changed cells moved over\
+    $max_move um and went back to their former master and place."
+  if {![llength $reverted]} break
+  # Every cell sent back so far stays held, so that a later round cannot move it again.
+  foreach inst [concat $held [dict values $reverted_all]] {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  foreach inst [concat $held [dict values $reverted_all]] {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [lindex [dict get $before $name] 1] x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $max_move} {
+      utl::error FLW 917 "ECO: $name is still over $max_move um from its place after the guard."
+    }
+  }
+}
+# The timer is brought to the placement that the route will see: estimate again for changed
+# nets, the routed wires' SPEF for the rest.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+eco_route_report "after legalization and guard"
 
 # INCREMENTAL ROUTE
 # The wires of every net on a new or changed cell are destroyed, so that the global route

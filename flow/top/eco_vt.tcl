@@ -12,8 +12,9 @@
 # is made one flavour slower (SLVT to LVT, LVT to RVT), if its setup slack stays above the
 # guard. Setup: on each path that misses the setup margin, the data-path cell with the most
 # hold slack is made one flavour faster, if its hold slack stays above the guard. Each round
-# changes at most one cell a path, and timing is updated between rounds. Clock-tree cells, clock
-# gates, macros and the tiles are never swapped, and registers only for hold.
+# changes at most one cell a path, and timing is updated between rounds. Clock-tree cells and
+# clock gates change flavour only for the port-register window, before these rounds (see
+# below); macros and the tiles are never swapped, and registers only for hold.
 utl::set_metrics_stage "eco_vt__{}"
 set ::eco_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -53,22 +54,8 @@ proc eco_vt_report {tag} {
 }
 eco_vt_report before
 
-# The flavour one step slower or faster, or "" where there is none.
-proc vt_step {master_name direction} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavour]} {
-    return ""
-  }
-  set order {SL L R}
-  set index [expr {[lsearch $order $flavour] + ($direction eq "slower" ? 1 : -1)}]
-  if {$index < 0 || $index >= [llength $order]} {
-    return ""
-  }
-  set name $stem[lindex $order $index]
-  if {[[ord::get_db] findMaster $name] eq "NULL"} {
-    return ""
-  }
-  return $name
-}
+# vt_step (the flavour one step slower or faster) is in clock_flavours.tcl.
+source $::env(TOP_FLOW)/clock_flavours.tcl
 
 # A cell of a data path that may be swapped: a standard cell on no clock net, or a register.
 # A register may be made slower for hold when its data input keeps the guard too, since the
@@ -189,6 +176,26 @@ proc slvt_share {} {
   return [expr {100.0 * $slvt / $cells}]
 }
 
+# CLOCK FLAVOURS FOR THE PORT-REGISTER WINDOW
+# Tree cells above port registers that sit outside the window change flavour first
+# (clock_flavours.tcl). Port delays count from the registers' mean clock arrival, which moves
+# with them, so the SDC is read again (the tree is built) and the SPEF after it, since a load
+# that the SDC sets is timed wrongly until the SPEF is read again.
+proc eco_vt_constraints {} {
+  set ::clock_tree_built 1
+  uplevel #0 {source $::env(TOP_SDC_FILE)}
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::spef
+  }
+}
+# The loaded SDC names the reference register picked when it was written; it is picked again
+# now, on the routed wires, as sign-off does.
+eco_vt_constraints
+set clock_swaps [clock_flavour_window $::env(ECO_CLOCK_LATE_PS) $::env(ECO_CLOCK_EARLY_PS) \
+  $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_CLOCK_RESERVE_PS) 6 eco_vt_constraints]
+eco_vt_report "after clock flavours"
+
 set swaps 0
 set ::vt_kept [dict create]
 foreach kind {hold setup hold} margin [list $hold_margin $setup_margin $hold_margin] \
@@ -199,13 +206,18 @@ foreach kind {hold setup hold} margin [list $hold_margin $setup_margin $hold_mar
     incr swaps $changed
     if {!$changed} break
   }
+  # The swaps move the registers' mean clock arrival a little, and the timer's own figures
+  # drifted from a reload's after them (the seventeenth routed run's ECO read setup -669.1 ps
+  # in its session and -22.7 ps reloaded), so the SDC and SPEF are read again after each kind.
+  eco_vt_constraints
+  eco_vt_report "after $kind rounds"
 }
 set share [slvt_share]
 if {$share > $::env(ECO_SLVT_MAX_PERCENT)} {
   utl::error FLW 939 [format "ECO: SLVT share %.1f%% over %s%%." $share $::env(ECO_SLVT_MAX_PERCENT)]
 }
 utl::info FLW 938 [format "ECO: SLVT share %.2f%%." $share]
-utl::info FLW 946 "ECO: $swaps cells swapped in all, no cell moved and no wire changed."
+utl::info FLW 946 "ECO: $swaps data-path cells and $clock_swaps tree cells swapped in all, no cell moved and no wire changed."
 eco_vt_report after
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
