@@ -875,7 +875,11 @@ Repair ECO with an incremental route) and by reading the script.
        no room within the legalizer's reach in the west column channel
        (DPL-0036). A net driven straight from a register keeps its slew
        miss.
-     - Open; the nets are counted in FLW-0997 and sign-off's slew items.
+     - Changed: registers are sized for slew too (clock gates are not).
+       Where legalization then stops (DPL-0036, met once on the
+       seventeenth run's database in trial e7), every resized register
+       goes back to its former master and place and legalization runs
+       again (FLW-0983); on that run 5 registers went back.
    * - H3
      - Sizing a driver up loads its own input net more. The second sizing
        pass catches that within the stage, but the threshold-voltage ECO
@@ -888,9 +892,14 @@ Repair ECO with an incremental route) and by reading the script.
        result buffer's 58 load enables, 81.5 um into the next column
        channel; its sinks saw 530 ps of slew and the result buffer's paths
        lost up to 67 ps of setup at sign-off (-89.5 ps against -22.7 ps).
-     - Open: the stage is left out of ``make top-eco`` (``TOP_ECO_ROUTE``
-       = 0). A changed cell moved more than a few micrometres should go
-       back to its size and place; not written yet.
+     - Fixed in the script: after legalization, a resized cell moved more
+       than 5 um goes back to its place one size smaller, or to its former
+       master, after which it is held; the other changed cells are
+       legalized again, until none moves that far (FLW-0914, FLW-0917 stops
+       the stage otherwise). On the seventeenth run's database (trial e7)
+       5 cells went back one size smaller and 29 to their former master in
+       three rounds. Whether the stage joins ``make top-eco`` is decided on
+       trial e7's sign-off (record "neva_mac ECO on the routed top").
    * - H5
      - The detailed router does not route only the destroyed nets: its
        first pass counted 9,940 violations (a full route 14,297) and the
@@ -914,3 +923,66 @@ Repair ECO with an incremental route) and by reading the script.
      - Fixed: the stage destroys that net's wires too and runs the router
        again in the same session, at most three times (FLW-0919); seen to
        resume once on that run.
+   * - H9
+     - The first version of the guard held only the cells it sent back in
+       the current round, so a later round's legalization moved them
+       again: ``_18743_`` was over 5 um from its place after the guard, and
+       FLW-0917 stopped the stage (first start of trial e6).
+     - Fixed: every cell sent back stays held in later rounds.
+   * - H10
+     - Hold repair in the stage inserts no hold cell: 55 cells resized and
+       0 buffers in trial e6 (hold -6.0 ps at SS left, RSZ-0064), 56 and 0
+       in trial e7, where the clock-flavour step with its hold criterion
+       left -13.1 ps at SS (-21.4 ps without it, trial e6) and sizing
+       brought the estimate to +0.5 ps. Hold on the fill inputs rests on the clock-flavour
+       step and sizing.
+     - Open: the resizer's reason for adding no buffer was not read.
+
+Clock flavours for the port-register window
+-------------------------------------------
+
+Weaknesses of ``flow/top/clock_flavours.tcl`` and of its place in the two
+ECO scripts, found on its trials on the seventeenth routed run's database
+(record "neva_mac ECO on the routed top", Clock flavours for the
+port-register window) and by reading the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - finding and case
+     - status
+   * - K1
+     - Taking an early register's cell up the tree slowed two levels of the
+       weight staging tree above one early register: 189 staging registers
+       moved later and hold at SS fell from -6.6 to -21.2 ps (probe on the
+       final database).
+     - Fixed: an early register takes only the cell at its own clock pin.
+   * - K2
+     - The threshold-voltage ECO's closing figures disagreed with a reload
+       of what it wrote: setup -669.1 ps in the seventeenth run's ECO
+       session and -1018.3 ps in trial e5's, against -22.7 ps and +0.9 ps
+       reloaded. Cause not isolated; the SDC, whose port delays count from
+       the reference register that ``at_mean_arrival`` picks when it is
+       read, was read only once.
+     - Fixed: the SDC and then the SPEF are read again before the step,
+       after each of its rounds and after each kind of flavour round; in
+       trial e5c the closing setup (-22.7 ps) equals sign-off's.
+   * - K3
+     - The window is judged at SS only (the latest arrival of the loaded
+       corners); sign-off judges every corner, and trial e5c met FF by
+       1.8 ps.
+     - Open.
+   * - K4
+     - A register whose hold miss the step counts as late is sped up only
+       within the window: ``g_weight_stage[0].stage[386]``, under the
+       staging tree cell that the early register ``stage[146]`` slowed,
+       still missed hold by 6.5 ps at FF in trial e5c.
+     - Open.
+   * - K5
+     - Reading the SDC again changed which cells the flavour rounds slow:
+       in trial e5c ``hold9396`` became RVT for a hold path through it,
+       and setup on ``weight_half`` into ``east_write[46]`` stayed at
+       -22.7 ps, where trial e5 had closed it.
+     - Open; the repair ECO sizes that path's weak buffer.
+

@@ -347,3 +347,97 @@ from (58.7, 61.8) um, in the next column channel; its sinks at x about
 55 um then saw 530 ps of slew, and ``res_data[249]`` missed setup by
 83.7 ps. The next step is a check after legalization: a resized cell
 that moved more than a few micrometres goes back to its size and place.
+
+Clock flavours for the port-register window
+-------------------------------------------
+
+Sign-off holds every register on a port path within 47.15 ps (5% of the
+period) of their mean clock arrival at each corner. On the seventeenth
+routed run it missed at SS by 10.6 ps (57.8 ps, 179 of 2,692 port registers
+over, all late: the result buffer at the far end of the west column
+channel's tree net, the replay counters and the fill decoder's header
+registers) and at TT and FF too; at SS one weight staging register, hung by
+the tree builder straight on an upper net of the staging tree, sat 52.2 ps
+early. ``flow/top/clock_flavours.tcl`` changes the flavour of tree cells on
+the routed database, where footprint and pins stay and no wire changes
+(doc/flow.rst, ECO stage). Both trials ran the threshold-voltage ECO
+(``make top-eco``) on the seventeenth run's routed database (e5 at six
+threads, e5c at one), with sign-off at six threads.
+
+A probe first ran the step on the seventeenth run's final database with the
+window at 40 ps and no limit on how far up the tree an early register's
+cell is taken: 48 tree cells changed, and the port registers came within
+-37.8 to +39.9 ps of their mean in the flow's own timing, but the staging
+tree's cell above the early register and the one above that became RVT,
+189 staging registers moved later, and hold at SS fell from -6.6 to
+-21.2 ps, all of it fill inputs into those registers. An early register
+now takes only the cell at its own clock pin.
+
+Trial e5: the step as first committed (40 ps window, early registers one
+level, the SDC read again once after the step). Trial e5c: a port register
+whose data inputs miss the 5 ps hold margin counts as late too, the SDC is
+read again before the step (the written SDC's reference register was
+picked before routing), after each round of the step and after each kind
+of flavour round, then the SPEF. The stage's own lines:
+
+.. code-block:: text
+
+   e5:  [INFO FLW-0979] ECO clock flavours: 48 tree cells changed; port registers from -46.7 to +42.5 ps of their mean 506.2 ps.
+   e5:  [INFO FLW-0946] ECO: 241 data-path cells and 48 tree cells swapped in all, no cell moved and no wire changed.
+   e5:  [INFO FLW-0944] ECO after: setup -1018.3 ps, hold -11.1 ps, 371 slew violations.
+   e5c: [INFO FLW-0979] ECO clock flavours: 132 tree cells changed; port registers from -43.1 to +45.9 ps of their mean 502.8 ps.
+   e5c: [INFO FLW-0946] ECO: 179 data-path cells and 132 tree cells swapped in all, no cell moved and no wire changed.
+   e5c: [INFO FLW-0944] ECO after: setup -22.7 ps, hold -6.2 ps, 371 slew violations.
+
+Trial e5's closing figure (setup -1018.3 ps) is not the design's: reloaded
+from the written database and SDC, the same state read setup +0.9 ps, and
+the seventeenth run's own ECO had closed at -669.1 ps in its session
+against -22.7 ps at sign-off. With the SDC and SPEF read again after each
+kind of round (e5c), the stage's closing figures match sign-off's setup
+(-22.7 ps). Sign-off (``signoff run``, not recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - seventeenth run
+     - trial e5
+     - trial e5c
+   * - port-register skew at SS / TT / FF
+     - 57.8 / 53.1 / 52.4 ps (179, 91, 63 over)
+     - 43.8 / 40.4 / 44.8 ps, none over
+     - 44.4 / 40.5 / 45.3 ps, none over
+   * - clock-pin slew at TT
+     - 49.8 ps
+     - 51.9 ps
+     - 52.4 ps
+   * - setup at SS
+     - -22.7 ps, 1 endpoint
+     - +0.9 ps
+     - -22.7 ps, 1 endpoint
+   * - hold at SS / TT / FF
+     - -5.1 / -6.1 / -7.6 ps (5, 6, 15 endpoints)
+     - -10.7 / -10.1 / -8.9 ps (6, 12, 18)
+     - -4.3 / -4.8 / -6.5 ps (2, 2, 6)
+   * - slew over 320 ps at SS / TT / FF
+     - 366 / 71 / 42 pins
+     - 366 / 72 / 42 pins
+     - 366 / 72 / 42 pins
+   * - routing, LVS, deck, static drop
+     - pass
+     - pass
+     - pass
+
+The clocks check passes at every corner in both trials; its only failing
+item is the pending row for clocks, which sign-off asks to remove. The
+window is met by 2 to 7 ps only, and the step judges it at SS alone (the
+latest of the loaded corners), so FF, with 1.8 ps to spare in e5c, is the
+tight corner. Every hold miss left is a fill input into a weight staging
+register behind its one input buffer (``fill_data[386]`` into
+``g_weight_stage[0].stage[386]``, clocked 26 ps after the mean at SS). In
+e5c the flavour rounds, now timed against the reference register that
+sign-off picks, made ``hold9396`` on the ``weight_half`` to
+``east_write[46]`` path RVT for a hold path through it, and setup there
+stayed at -22.7 ps, where e5 had closed it; that path's weak buffer
+(``place7903``, BUFx2, 226 ps) needs sizing, which only the repair ECO
+does. The flow keeps e5c's version.

@@ -163,9 +163,11 @@ proc eco_slew_nets {target} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    # Registers keep their size: an upsized result buffer register found no room within
-    # reach in the west column channel (DPL-0036), where every other cell is held.
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] || [$inst isDoNotTouch]} continue
+    # Registers are sized too. An upsized result buffer register once found no room within
+    # reach in the west column channel, and legalization stopped (DPL-0036); legalization
+    # below now sends every sized register back when that happens. Clock gates keep theirs.
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
+        || [$inst isDoNotTouch]} continue
     set sta_net [get_nets -quiet [$net getName]]
     if {$sta_net eq ""} continue
     set worst [eco_net_worst_slew $sta_net]
@@ -246,10 +248,49 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 926 "ECO: [llength $changed] new or changed cells."
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# Legalization of the changed cells, with every unchanged cell and every cell sent back held. Where it stops
+# (DPL-0036: a cell found no room within reach), every resized register goes back to its
+# former master, place and orientation, is held from then on, and legalization runs again.
+set ::eco_sent_back [dict create]
+proc eco_send_back {inst} {
+  lassign [dict get $::before [$inst getName]] master0 loc0 orient0
+  if {[[$inst getMaster] getName] ne $master0} {
+    set master [[ord::get_db] findMaster $master0]
+    if {$master eq "NULL" || ![$inst swapMaster $master]} {
+      utl::error FLW 917 "ECO: [$inst getName] cannot go back to $master0."
+    }
+  }
+  $inst setOrient $orient0
+  $inst setLocation {*}$loc0
+  dict set ::eco_sent_back [$inst getName] $inst
+}
+proc eco_legalize {} {
+  set locked [concat $::held [dict values $::eco_sent_back]]
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
+  set failed [catch {detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)} message]
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {!$failed} return
+  set registers 0
+  foreach inst $::changed {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [[$inst getMaster] isSequential]
+        && ![dict exists $::eco_sent_back $name]} {
+      eco_send_back $inst
+      incr registers
+    }
+  }
+  if {!$registers} { error $message }
+  utl::warn FLW 983 "ECO: legalization stopped ($message); $registers resized registers sent back."
+  set locked [concat $::held [dict values $::eco_sent_back]]
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+eco_legalize
 # How far legalization took the changed cells from where the repair put them.
 set far 0
 set farthest 0.0
@@ -267,43 +308,46 @@ utl::info FLW 998 [format "ECO: %d of the changed cells moved over 10 um in lega
 # GUARD ON LEGALIZATION
 # A resized cell that legalization takes far from its place drives its nets from where the
 # repair did not time it: in trial e2 an upsized buffer went 81.5 um off and setup fell to
-# -89.5 ps (design review H4). Such a cell goes back to its former master, place and
-# orientation, which held it legally among the unchanged cells, and is held there; the other
-# changed cells are legalized again around it. Repeated until none moves over ECO_MAX_MOVE_UM,
-# at most eight rounds. New cells (hold cells) have no former place and are only counted.
+# -89.5 ps (design review H4). Such a cell goes back to its place and orientation, one size
+# smaller (the next size of its ladder above the former master), or to its former master,
+# after which it is held: the former master held its place legally among the unchanged cells.
+# The other changed cells are legalized again around it. Repeated until none moves over
+# ECO_MAX_MOVE_UM, at most twelve rounds. New cells (hold cells) have no former place and are
+# only counted.
+proc eco_step_down {inst master0} {
+  set ladder [eco_larger_sizes [[ord::get_db] findMaster $master0]]
+  set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+  if {$index <= 0} { return $master0 }
+  return [lindex $ladder [expr {$index - 1}]]
+}
 set max_move $::env(ECO_MAX_MOVE_UM)
-set reverted_all [dict create]
-for {set round 1} {$round <= 8} {incr round} {
-  set reverted {}
+for {set round 1} {$round <= 12} {incr round} {
+  set stepped 0
+  set sent 0
   foreach inst $changed {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict exists $reverted_all $name]} continue
+    if {![dict exists $before $name] || [dict exists $::eco_sent_back $name]} continue
     lassign [dict get $before $name] master0 loc0 orient0
     lassign $loc0 x0 y0
     lassign [$inst getLocation] x1 y1
     if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) <= $max_move} continue
-    if {[[$inst getMaster] getName] ne $master0} {
-      set master [[ord::get_db] findMaster $master0]
-      if {$master eq "NULL" || ![$inst swapMaster $master]} {
-        utl::error FLW 917 "ECO: $name cannot go back to $master0."
+    set smaller [eco_step_down $inst $master0]
+    if {$smaller eq $master0} {
+      eco_send_back $inst
+      incr sent
+    } else {
+      if {![$inst swapMaster [[ord::get_db] findMaster $smaller]]} {
+        utl::error FLW 917 "ECO: $name cannot be sized down to $smaller."
       }
+      $inst setOrient $orient0
+      $inst setLocation $x0 $y0
+      incr stepped
     }
-    $inst setOrient $orient0
-    $inst setLocation $x0 $y0
-    lappend reverted $inst
-    dict set reverted_all $name $inst
   }
-  utl::info FLW 914 "ECO guard round $round: [llength $reverted] changed cells moved over\
-    $max_move um and went back to their former master and place."
-  if {![llength $reverted]} break
-  # Every cell sent back so far stays held, so that a later round cannot move it again.
-  foreach inst [concat $held [dict values $reverted_all]] {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-  foreach inst [concat $held [dict values $reverted_all]] {
-    $inst setPlacementStatus PLACED
-  }
+  utl::info FLW 914 "ECO guard round $round: of the changed cells moved over $max_move um,\
+    $stepped went back to their place one size smaller and $sent to their former master."
+  if {!$stepped && !$sent} break
+  eco_legalize
 }
 foreach inst $changed {
   set name [$inst getName]
