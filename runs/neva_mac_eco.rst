@@ -441,3 +441,51 @@ sign-off picks, made ``hold9396`` on the ``weight_half`` to
 stayed at -22.7 ps, where e5 had closed it; that path's weak buffer
 (``place7903``, BUFx2, 226 ps) needs sizing, which only the repair ECO
 does. The flow keeps e5c's version.
+
+Repair ECO with the guard: trials e6 and e7
+-------------------------------------------
+
+Both ran ``make top-eco TOP_ECO_ROUTE=1`` on the seventeenth run's routed
+database at eight threads, with the clock-flavour step first.
+
+Trial e6 (clock-flavour step as in e5, guard sending a far-moved cell back
+to its former master): the first start stopped at the guard's own check
+(FLW-0917, ``_18743_`` still over 5 um from its place), because a cell sent
+back in one round was legalized away again in the next (design review H9).
+Started again with every cell sent back held, it reached the detailed
+route and was stopped there once trial e7's changes were ready, so it has
+no routed result. Its hold repair added no buffer (design review H10).
+
+Trial e7 (the stage as in commit f20e122: the clock-flavour step with its
+hold criterion, registers sized for slew, the guard stepping a cell down
+one size before sending it back). The stage's own lines:
+
+.. code-block:: text
+
+   [INFO FLW-0979] ECO clock flavours: 132 tree cells changed; port registers from -43.1 to +45.9 ps of their mean 502.8 ps.
+   [INFO FLW-0997] ECO: 214 driver sizings for slew; 6 nets still over the target after the second pass.
+   [INFO FLW-0925] ECO after hold repair: setup -75.6 ps (TNS -1067.7 ps) at slow; hold 4.7 ps slow, 0.5 ps fast; 31 slew and 0 load violations.
+   [INFO FLW-0925] ECO after setup repair: setup 1.3 ps (TNS 0.0 ps) at slow; hold 4.7 ps slow, 0.5 ps fast; 36 slew and 0 load violations.
+   [INFO FLW-0926] ECO: 730 new or changed cells.
+   [ERROR DPL-0036] Detailed placement failed.
+   [WARNING FLW-0983] ECO: legalization stopped (DPL-0036); 5 resized registers sent back.
+   [INFO FLW-0914] ECO guard round 1: of the changed cells moved over 5 um, 5 went back to their place one size smaller and 20 to their former master.
+   [INFO FLW-0914] ECO guard round 2: of the changed cells moved over 5 um, 0 went back to their place one size smaller and 7 to their former master.
+   [INFO FLW-0914] ECO guard round 3: of the changed cells moved over 5 um, 0 went back to their place one size smaller and 2 to their former master.
+   [INFO FLW-0925] ECO after legalization and guard: setup -3.5 ps (TNS -8.2 ps) at slow; hold -8.0 ps slow, -38.2 ps fast; 129 slew and 0 load violations.
+   [ERROR DRT-1231] Pin u_act_buffer.data\[10\]$_DFF_P_/SI does not have access point
+   [INFO FLW-0919] ECO: detailed route stopped on a pin without access (DRT-1231); the wires of 1 more nets destroyed, route 1 of 3 again.
+   [INFO FLW-0929] ECO: detailed route done after 4262 s.
+
+The figures after legalization are the estimate's over a SPEF whose nets
+the repair has split (the hold figure at the fast corner reads -38.2 ps
+there and was not seen after routing in any earlier trial); the stage's
+decisions rest on the figures before it. The first detailed route counted
+10,242 and 1,996 violations after its first two passes and stopped at the
+third on a scan input without access; the second, after that net's wires
+were destroyed, counted 12,076 after its first pass and ended at 1,812
+after twenty (636 shorts), 1,482 of them between x = 50 and 60 um, the west
+column channel, 690 of those between y = 60 and 80 um, where the result
+buffer's registers stand. The trial was stopped after the route: with the
+registers sized, that channel cannot be routed. Register sizing is now off
+(``ECO_SIZE_REGISTERS=0``); trial e8 runs the stage without it.

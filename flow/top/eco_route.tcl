@@ -163,11 +163,14 @@ proc eco_slew_nets {target} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    # Registers are sized too. An upsized result buffer register once found no room within
-    # reach in the west column channel, and legalization stopped (DPL-0036); legalization
-    # below now sends every sized register back when that happens. Clock gates keep theirs.
+    # Registers are sized only with ECO_SIZE_REGISTERS=1. An upsized result buffer register
+    # once found no room within reach in the west column channel, and legalization stopped
+    # (DPL-0036); legalization below sends every sized register back when that happens. With
+    # registers sized (trial e7), the detailed router left 1,812 violations, 1,482 of them in
+    # the west column channel between x = 50 and 60 um. Clock gates keep their size.
     if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
         || [$inst isDoNotTouch]} continue
+    if {[[$inst getMaster] isSequential] && !$::env(ECO_SIZE_REGISTERS)} continue
     set sta_net [get_nets -quiet [$net getName]]
     if {$sta_net eq ""} continue
     set worst [eco_net_worst_slew $sta_net]
