@@ -441,6 +441,36 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 3 (1 short)
      - 64,012
      - neva_mac_route.rst
+   * - top, clock flavours for the port-register window, trial e5 (first version), threshold-voltage ECO on the seventeenth run's routed database, 6 threads
+     - neva_mac
+     - sign-off (SIGNOFF FAIL: clocks passes but its pending row stood, record; slack, electrical, goals open)
+     - +0.9
+     - 0
+     - -8.9 (-10.7 at SS)
+     - n/a
+     - 0
+     - 64,012
+     - neva_mac_eco.rst
+   * - top, clock flavours with the hold criterion and the SDC read again, trial e5c (commit a1a9b04's ``make top-eco``), on the seventeenth run's routed database, 1 thread
+     - neva_mac
+     - sign-off (SIGNOFF FAIL: clocks passes but its pending row stood; slack, electrical, goals open; the row is removed since)
+     - -22.7
+     - -23
+     - -6.5 (-4.3 at SS)
+     - n/a
+     - 0
+     - 64,012
+     - neva_mac_eco.rst
+   * - top, repair ECO with the guard and registers sized, trial e7 (commit f20e122, ``TOP_ECO_ROUTE=1``), on the seventeenth run's routed database, 8 threads
+     - neva_mac
+     - detailed route of the ECO (stopped after it)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,812 (636 shorts)
+     - 64,012
+     - neva_mac_eco.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the

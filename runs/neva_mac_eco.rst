@@ -434,7 +434,8 @@ window is met by 2 to 7 ps only, and the step judges it at SS alone (the
 latest of the loaded corners), so FF, with 1.8 ps to spare in e5c, is the
 tight corner. Every hold miss left is a fill input into a weight staging
 register behind its one input buffer (``fill_data[386]`` into
-``g_weight_stage[0].stage[386]``, clocked 26 ps after the mean at SS). In
+``g_weight_stage[0].stage[386]``, clocked 26 ps after the mean at SS in
+e5 and 21 ps in e5c). In
 e5c the flavour rounds, now timed against the reference register that
 sign-off picks, made ``hold9396`` on the ``weight_half`` to
 ``east_write[46]`` path RVT for a hold path through it, and setup there
@@ -446,7 +447,10 @@ Repair ECO with the guard: trials e6 and e7
 -------------------------------------------
 
 Both ran ``make top-eco TOP_ECO_ROUTE=1`` on the seventeenth run's routed
-database at eight threads, with the clock-flavour step first.
+database at eight threads, with the clock-flavour step first. An earlier
+trial with the guard alone (e4) stopped at the guard's check once, when
+three rounds were not enough, and was stopped in its second route when e6
+took its place.
 
 Trial e6 (clock-flavour step as in e5, guard sending a far-moved cell back
 to its former master): the first start stopped at the guard's own check

@@ -9,9 +9,9 @@
 # becomes one flavour faster, one whose port registers are all early one flavour slower.
 #
 # A port register clocked late also takes its input's hold with it (min input delay 0 from the
-# mean): in the seventeenth run's ECO every hold miss left was a fill input into a weight
-# staging register clocked about 26 ps after the mean at SS, behind a single input buffer that
-# the flavour rounds cannot slow further. So a port register whose data inputs miss the hold
+# mean): after this step's first version on the seventeenth run's database (trial e5), every
+# hold miss left was a fill input into a weight staging register clocked about 26 ps after the
+# mean at SS, behind a single input buffer that the flavour rounds cannot slow further. So a port register whose data inputs miss the hold
 # margin counts as late too, whatever its offset.
 #
 # For each register outside the window, the cell that drives its clock pin is taken

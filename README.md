@@ -62,8 +62,9 @@ seventeenth routed run, from the fourteenth run's tree stage
 misses at SS, port-register skew 57.8 ps (179 registers outside the 47 ps
 window), no router violation, LVS and the deck clean, and static drop
 1.91% / 2.07%: `SIGNOFF OPEN`, with every failing check in
-`signoff/pending`, which describes this run. It is not a clean-checkout
-run and not part of the release.
+`signoff/pending` at the time. It is not a clean-checkout run and not part
+of the release; `signoff/pending` now describes it with the current ECO
+(below).
 
 Two later attempts did not beat it, and are kept as trials
 (runs/neva_mac_eco.rst, runs/neva_mac_route.rst, Eighteenth routed run):
@@ -78,6 +79,23 @@ rules put back after the repair on global routes with a 15% slew margin
 current flow routes the top as commit 61534d0 did; `make top-eco` runs the
 threshold-voltage ECO alone by default.
 
+Since commit a1a9b04 that ECO first changes the flavour of clock tree
+cells above port registers outside the window (`flow/top/clock_flavours.tcl`;
+footprint, pins and wires stay), then mends setup and hold by flavour as
+before. On the seventeenth run's routed database (trial e5c,
+runs/neva_mac_eco.rst, Clock flavours for the port-register window) the
+port-register skew is met at every corner (44.4, 40.5 and 45.3 ps at SS,
+TT and FF against 47.15 ps; it was 57.8 ps at SS), hold misses by 4.3 ps at
+SS and 6.5 ps at FF on 2 and 6 endpoints (was 5.1 and 7.6 ps on 5 and 15),
+setup by 22.7 ps on the same one endpoint, and slew by 366 pins at SS as
+before: `SIGNOFF OPEN` once the clocks row is out of `signoff/pending`,
+which now describes this result. The routed repair ECO
+(`TOP_ECO_ROUTE=1`) now sends a cell that legalization moved over 5 um back
+to its place one size smaller or to its former master (design review H4);
+with registers sized for slew too (trial e7) its detailed route ended at
+1,812 violations in the west column channel, so registers keep their size
+(`ECO_SIZE_REGISTERS=0`).
+
 ## Targets and results
 
 Figures are from the release run (commit d526841) unless the row says
@@ -90,7 +108,7 @@ otherwise.
 | throughput | <= 272 cycles per block | 272 | bench `workload`, signoff `bench` |
 | tile cells (ROWS = 4) | about 22,000 | 22,289 after synthesis | tile sign-off |
 | tile utilization | 58% | 58.0% (scan netlist over core), 61.4% routed | tile sign-off |
-| SLVT share | <= 28% of cells | tile 0.3% (72 of 23,593 cells), top 3.3% (787 of 23,786) | `make slvt-share` |
+| SLVT share | <= 28% of cells | tile 0.3% (72 of 23,593 cells), top 3.3% (787 of 23,786); top 4.22% (1,020 of 24,192) on trial e5c | `make slvt-share` |
 | static IR drop, tile share | <= 0.8% | 0.41% | tile sign-off |
 | sliced registers on slot | >= 95% | 99.7% (1,420 of 1,424, routed tile) | `make tile-slice-report` |
 | tile DRC / LVS | clean | 0 violations / pass | tile sign-off |
@@ -99,8 +117,8 @@ otherwise.
 | top DRC / LVS | clean | 40 router violations and 5 LVS shorts in the west row channel, 4 deck markers at them; 13 router violations since commit a9ec12a (trial); no violation, LVS and deck clean in the seventeenth routed run (the current flow) | runs/neva_mac_route.rst |
 | static IR drop, top share | <= 2.2% | VDD 1.91%; VDD 1.91% and VSS 2.07% in the seventeenth routed run | top sign-off |
 | top power (workload, TT) | none | 198.8 mW | top sign-off |
-| flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS. Seventeenth routed run: setup +76.7 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -41.2 ps, hold -52.4 ps at SS, -12.1 ps at FF) | `make flat-timing` |
-| scan flush | every chain | tile 2 chains, top 16 chains (2,408 shift cycles), 0 mismatches | `make scan-flush` |
+| flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS. Seventeenth routed run: setup +76.7 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -41.2 ps, hold -52.4 ps at SS, -12.1 ps at FF). Trial e5c: setup +76.4 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -22.7 ps, hold -10.6 ps at SS, -9.9 ps at FF) | `make flat-timing` |
+| scan flush | every chain | tile 2 chains, top 16 chains (2,408 shift cycles), 0 mismatches; top again on trial e5c, 0 mismatches | `make scan-flush` |
 | mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 (four of the tile's control mutants only by the tile's own bench) | signoff `mutants` |
 | `make signoff` from a clean checkout | every level signed off | release run: tile SIGNOFF PASS, top SIGNOFF FAIL | runs/make_signoff.rst |
 | RTL coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | signoff `coverage` |
@@ -158,21 +176,24 @@ Other targets:
 Every item that is not met stands in `signoff/pending` or `tb/pending` with
 its figure and reason. The larger ones:
 
-- The top misses timing after routing, by little. In the seventeenth
-  routed run, the current flow's, setup misses by 22.7 ps on one endpoint
-  in the spine (`u_fill_decoder.weight_half` into a weight buffer write
-  register, through an AO21x1 driving 17.4 fF), and hold by 5.1 ps at SS
-  and 7.6 ps at FF on 5 and 15 endpoints (`fill_data[294]` into its weight
-  staging register). The `res_ready` paths, which missed by 43.4 ps in the
-  tenth and fourteenth runs, meet since the result buffer's select nets are
-  split on the global routes. The threshold-voltage ECO, the chain's last
-  stage, cannot slow a path with no cell between two registers, and the
-  repair ECO (`make top-eco-reroute`) costs a whole new detailed route and
-  made setup worse in both its runs (runs/neva_mac_eco.rst). The repair ECO
-  that routes only the nets it changes (`TOP_ECO_ROUTE=1`) made setup worse
-  too (-199.4 and -89.5 ps in its two trials), where changed cells found no
-  room near their place; a cell moved over a few micrometres should go back
-  to its size and place first (design review H4).
+- The top misses timing after routing, by little. With the current ECO on
+  the seventeenth routed run (trial e5c), setup misses by 22.7 ps on one
+  endpoint in the spine (`u_fill_decoder.weight_half` into a weight buffer
+  write register, through a BUFx2 that takes 226 ps and a hold cell that
+  the flavour rounds made RVT for a hold path through it), and hold by
+  4.3 ps at SS and 6.5 ps at FF on 2 and 6 endpoints (`fill_data[386]`
+  into its weight staging register, which sits under the staging tree cell
+  that the clock-flavour step slowed for an early register; design review
+  K4). The `res_ready` paths, which missed by 43.4 ps in the tenth and
+  fourteenth runs, meet since the result buffer's select nets are split on
+  the global routes. The threshold-voltage ECO cannot slow a path with no
+  cell between two registers, or size a weak buffer; the repair ECO
+  (`make top-eco-reroute`) costs a whole new detailed route and made setup
+  worse in both its runs (runs/neva_mac_eco.rst). The repair ECO that
+  routes only the nets it changes (`TOP_ECO_ROUTE=1`) made setup worse too
+  (-199.4 and -89.5 ps in its first two trials), where changed cells found
+  no room near their place; it now has a guard for that (design review
+  H4), whose routed trial with registers sized (e7) did not route.
 - Slew: 366 pins over 320 ps at SS in the seventeenth run (459 before the
   split). Read with the flow's own extraction, about half of the pins over
   lie on nets of two to four sinks in and beside the west column channel:
@@ -183,26 +204,24 @@ its figure and reason. The larger ones:
   routes reads these wires too well, as it did the select nets. Sizing
   the drivers up on the routed database (trial e2) took the misses at SS
   to 168 pins, and a 15% margin on global routes (eighteenth run) to 329.
-- Port-register skew: 57.8 ps at SS in the seventeenth run, with 179 of
-  2,692 port registers outside the 47 ps window, all of them late (63.8 ps
-  and 139 in the tenth and fourteenth runs). The whole tree arrives about
-  30 ps later since the tree's root nets lost their double spacing for the
-  incremental global route, and the late groups moved more than the mean:
-  the result buffer's registers, on leaves at the far end of one tree net
-  that runs about 100 um down the west column channel, the replay counters
-  on the same net, and the fill decoder's header registers. The fill
-  decoder's staging registers on gated trees spread over about 100 ps.
-  Splitting the long tree nets halved the count at the tree stage but
-  moved the lateness to neighbouring leaves and kept little of it once
-  routed (thirteenth run), and a clock trunk designed from the floorplan
-  did worse earlier (runs/neva_mac_cts.rst). A branch of its own for the
-  column channel's far leaves, tried by hand at the tree stage, brought the
-  result buffer inside the window but pushed more staging registers out;
-  balancing inside the gated trees comes first. Read on the routed
-  database, the far leaves of that channel net see 146 to 162 ps of input
-  slew and about 55 ps of leaf delay, against 33 to 41 ps elsewhere; with
-  the root nets' double spacing put back (eighteenth run) the rest of the
-  tree arrived 32 ps earlier and the skew grew to 74.2 ps.
+  Sized as well, the result buffer's registers left the west column
+  channel unroutable (trial e7, 1,812 router violations).
+- Port-register skew: met since commit a1a9b04 by the clock-flavour step
+  of `make top-eco` (trial e5c: 44.4, 40.5 and 45.3 ps at SS, TT and FF
+  against 47.15 ps), with 1.8 ps to spare at FF; the step judges the window
+  at SS only (design review K3). The tree itself, as the seventeenth run
+  routes it, puts 179 of 2,692 port registers outside the window at SS
+  (57.8 ps): the result buffer's registers, on leaves at the far end of one
+  tree net that runs about 100 um down the west column channel (146 to
+  162 ps of input slew at those leaves, about 55 ps of leaf delay against
+  33 to 41 ps elsewhere), the replay counters on the same net, and the fill
+  decoder's header registers on a gated tree that starts 7 to 14 ps late;
+  one weight staging register hangs straight on an upper net of its gated
+  tree and sits 52 ps early. Splitting the long tree nets (thirteenth run),
+  a clock trunk designed from the floorplan (runs/neva_mac_cts.rst), a
+  branch of its own for the channel's far leaves (by hand at the tree
+  stage) and the root nets' double spacing put back (eighteenth run) each
+  did worse; the flavour step mends it on the routed database instead.
 - Routing: with twenty router passes the current flow routes without a
   violation (seventeenth run); the tenth and fourteenth runs, capped at
   eight passes, left 13 violations and 1 LVS short in the west column
