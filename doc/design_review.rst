@@ -930,13 +930,26 @@ Repair ECO with an incremental route) and by reading the script.
        FLW-0917 stopped the stage (first start of trial e6).
      - Fixed: every cell sent back stays held in later rounds.
    * - H10
-     - Hold repair in the stage inserts no hold cell: 55 cells resized and
-       0 buffers in trial e6 (hold -6.0 ps at SS left, RSZ-0064), 56 and 0
-       in trial e7, where the clock-flavour step with its hold criterion
-       left -13.1 ps at SS (-21.4 ps without it, trial e6) and sizing
-       brought the estimate to +0.5 ps. Hold on the fill inputs rests on the clock-flavour
-       step and sizing.
-     - Open: the resizer's reason for adding no buffer was not read.
+     - Hold repair's own table shows no buffers (RSZ-0064, "Buffers 0" in
+       trials e6 and e7), which was first read as no hold cell added; the
+       database of trial e7 holds 471 more hold cells than its base (4,169
+       against 3,698), so the column is not the count of insertions.
+     - Corrected here; the count of hold cells is read from the database.
+   * - H11
+     - The guard looks only at resized cells. New hold cells have no former
+       place, and when cells sent back were held on their old spots, the
+       guard's legalizations moved some cell 54.1 to 56.1 um while no
+       resized cell was over 5 um (trial e7), so a new hold cell was most
+       likely pushed that far, with no check.
+     - Open: a new cell should be held to its place after the repair.
+   * - H12
+     - Nothing is timed again after the guard, which undid 34 repairs and
+       sent 5 registers back in trial e7; the figures the stage printed
+       after legalization read the routed SPEF over nets that the repair
+       had split (STA-1651), so they were not the design's.
+     - Report removed; a repair after the guard is not written. The
+       extraction after the route and the threshold-voltage ECO's first
+       report give the figures.
 
 Clock flavours for the port-register window
 -------------------------------------------
@@ -985,4 +998,40 @@ port-register window) and by reading the scripts.
        and setup on ``weight_half`` into ``east_write[46]`` stayed at
        -22.7 ps, where trial e5 had closed it.
      - Open; the repair ECO sizes that path's weak buffer.
+   * - K6
+     - An early register hung straight on an upper tree net slows a cell
+       with many port registers below: ``stage[146]`` on the staging tree's
+       ``clkbuf_3_1_0`` (71 port registers below, made RVT), and every hold
+       miss left at SS and TT in trial e5c (``stage[386]``, ``stage[397]``)
+       and 2 of the 6 at FF are below that cell; the slower change checks
+       the late limit only, not hold. A hold check there would keep
+       ``stage[146]`` 52 ps early and fail the window.
+     - Open: the window is kept, at the cost of those hold misses.
+   * - K7
+     - The step ends without a check: trial e5c ended at -43.1 to +45.9 ps
+       by its own measure, still changing cells in its sixth round with 145
+       registers flagged, and cells in series can change in one round (a
+       staging cell made slower and the leaf below it faster), so the 15 ps
+       reserve is counted once per cell, not per path.
+     - Open.
+   * - K8
+     - Walking up from a late register can reach a clock gate and the
+       delay buffers above it (the header gate became SLVT in trial e5c);
+       an earlier gate clock takes time from its enable, whose setup slack
+       at SS is 4.0 and 6.0 ps on the activation and first weight gates.
+       With ``TOP_ECO_ROUTE=1`` the step runs in both scripts, each with
+       its own record of changed cells, so the second can undo the first.
+     - Open; sign-off's setup check covers the enables.
+   * - K9
+     - Internal registers below a changed cell and clock-pin slew are not
+       looked at by the step: ``clkbuf_3_0_0_clk_regs`` has 36 internal
+       registers below it, and the worst clock-pin slew at TT rose from
+       49.8 to 52.4 ps (limit 60) at ``stage[146]``.
+     - Open; sign-off's setup, hold and clock-slew checks cover them.
+   * - K10
+     - The step's mean is over the port registers, sign-off's reference
+       over every register at each corner (the two differ by -1.1 to
+       +1.1 ps on trial e5c), and the reference register the ECO picks
+       (``psum_in[146]``) is not the one sign-off picks at each corner.
+     - Note; the figures differ by about a picosecond.
 

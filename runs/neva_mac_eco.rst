@@ -458,7 +458,9 @@ to its former master): the first start stopped at the guard's own check
 back in one round was legalized away again in the next (design review H9).
 Started again with every cell sent back held, it reached the detailed
 route and was stopped there once trial e7's changes were ready, so it has
-no routed result. Its hold repair added no buffer (design review H10).
+no routed result. Its hold repair's table shows no buffers, which is not
+the count of hold cells added (design review H10: trial e7's database holds
+471 more than its base).
 
 Trial e7 (the stage as in commit f20e122: the clock-flavour step with its
 hold criterion, registers sized for slew, the guard stepping a cell down

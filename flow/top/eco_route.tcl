@@ -91,7 +91,7 @@ proc eco_route_constraints {} {
   }
 }
 # The loaded SDC names the reference register picked when it was written; it is picked again
-# now, on the routed wires, as sign-off does.
+# now, on the routed wires; sign-off picks its own at each corner.
 eco_route_constraints
 clock_flavour_window $::env(ECO_CLOCK_LATE_PS) $::env(ECO_CLOCK_EARLY_PS) \
   $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_CLOCK_RESERVE_PS) 6 eco_route_constraints
@@ -362,13 +362,10 @@ foreach inst $changed {
     }
   }
 }
-# The timer is brought to the placement that the route will see: estimate again for changed
-# nets, the routed wires' SPEF for the rest.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-eco_route_report "after legalization and guard"
+# No timing report here: the routed SPEF, read over the estimate, holds the nets that the
+# repair split with their old pins (STA-1651), so its figures after legalization are not the
+# design's (trial e7 read hold -38.2 ps at the fast corner). The extraction after the route
+# (eco_extract.tcl) and the threshold-voltage ECO's first report give them.
 
 # INCREMENTAL ROUTE
 # The wires of every net on a new or changed cell are destroyed, so that the global route

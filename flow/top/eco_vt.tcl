@@ -190,7 +190,7 @@ proc eco_vt_constraints {} {
   }
 }
 # The loaded SDC names the reference register picked when it was written; it is picked again
-# now, on the routed wires, as sign-off does.
+# now, on the routed wires; sign-off picks its own at each corner.
 eco_vt_constraints
 set clock_swaps [clock_flavour_window $::env(ECO_CLOCK_LATE_PS) $::env(ECO_CLOCK_EARLY_PS) \
   $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_CLOCK_RESERVE_PS) 6 eco_vt_constraints]
