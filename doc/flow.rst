@@ -142,16 +142,19 @@ an incremental route).
   pins that meets it, or the largest there is, in two passes; no cell is
   added, since a repeater on a net that crosses a tile has no row under it
   and was legalized up to 57 um off in a trial (record "neva_mac ECO on the
-  routed top"); registers keep their size
+  routed top"); registers keep their size unless ``ECO_SIZE_REGISTERS=1``,
+  since with them sized the west column channel did not route (trial e7)
 * hold repair (10 ps margin, at most 2% more buffers), each new chain moved
   to its loads; setup repair by sizing and flavour only (0 ps margin), with
   no buffering, buffer removal, pin swap or cloning
 * only new and changed cells are legalized, every other cell held; a
   resized cell that legalization moves more than 5 um goes back to its
-  former master, place and orientation and is held there, and the other
-  changed cells are legalized again around it, until none moves that far
-  (at most eight rounds; on the seventeenth run's database 16, 9, 2 and 1
-  cells went back in four rounds); the
+  place and orientation one size smaller, or to its former master, after
+  which it is held, and the other changed cells are legalized again around
+  it, until none moves that far (at most twelve rounds; on the seventeenth
+  run's database 5 cells went back one size smaller and 29 to their former
+  master in three rounds, trial e7); new hold cells are not guarded
+  (design review H11); the
   wires of each net on a changed cell are destroyed, the incremental route
   ends, and the detailed router routes those nets with the flow's router
   settings and seed, keeping every other net's wires; where it stops on a
