@@ -920,9 +920,13 @@ Repair ECO with an incremental route) and by reading the script.
        (DRT-1231, ``u_weight_buffer.east_data[36]`` scan enable) on a net
        the repair had not touched, ten minutes into the eighteenth run's
        repair ECO.
-     - Fixed: the stage destroys that net's wires too and runs the router
-       again in the same session, at most three times (FLW-0919); seen to
-       resume once on that run.
+     - Changed: resumed in the same session, the route ended at 1,812
+       and about 1,700 violations in trials e7 and e8 (the stopped route
+       had 1,697 after its second pass), so the detailed route now runs in
+       a session of its own from the global-route database; a stop lists
+       the pin (FLW-0900) and make starts the route again from that
+       database with the listed pins' nets freed (FLW-0919), at most four
+       times.
    * - H9
      - The first version of the guard held only the cells it sent back in
        the current round, so a later round's legalization moved them

@@ -157,9 +157,14 @@ an incremental route).
   (design review H11); the
   wires of each net on a changed cell are destroyed, the incremental route
   ends, and the detailed router routes those nets with the flow's router
-  settings and seed, keeping every other net's wires; where it stops on a
-  pin without access (DRT-1231, on a net the repair did not touch), that
-  net's wires are destroyed too and it runs again, at most three times
+  settings and seed, keeping every other net's wires; the detailed route
+  runs in a session of its own (``flow/top/eco_route_drt.tcl``) from the
+  global-route database, and where it stops on a pin without access
+  (DRT-1231, on a net the repair did not touch) the pin is listed and make
+  starts it again from that database with the listed pins' nets freed, at
+  most four times; resumed in the same session instead, the route started
+  from what the stopped one had left and ended at 1,812 and about 1,700
+  violations (trials e7 and e8)
 
 The threshold-voltage ECO (``flow/top/eco_vt.tcl``) swaps cells between the
 kit's flavours (SLVT, LVT, RVT):

@@ -85,6 +85,14 @@ top-eco: ## neva_mac: repair and reroute touched nets, swap cell flavours, on th
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/5_0_routed.spef
 ifeq ($(TOP_ECO_ROUTE),1)
 	$(TOP_ORFS) $(TOP_ECO_VARS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	rm -f $(TOP_ECO_RESULTS)/5_1_eco_route_free.txt
+	@# A stop on a pin without access (DRT-1231) lists the pin; the route starts again, at most four times.
+	for try in 1 2 3 4; do \
+	  if $(TOP_ORFS) $(TOP_ECO_VARS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_drt.tcl \
+	      RUN_LOG_NAME_STEM=5_4_eco_route_drt_$$try; then break; fi; \
+	  grep -q 'FLW-0900' $(TOP_WORK)/logs/asap7/neva_mac/eco/5_4_eco_route_drt_$$try.log || exit 1; \
+	  [ $$try -lt 4 ] || exit 1; \
+	done
 	$(TOP_ORFS) $(TOP_ECO_VARS) ECO_EXTRACT_INPUT=5_1_eco_route run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_extract
 endif

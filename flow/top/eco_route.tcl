@@ -3,7 +3,8 @@
 # the detailed router laid, places only the new and resized cells, and routes only the nets
 # those cells touch. Every other net keeps its detailed route. Input: the base variant's routed
 # database and its final SPEF, copied to 5_0_routed.odb, .sdc and .spef by the make target.
-# Output: 5_1_eco_route.odb and .sdc, which the threshold-voltage ECO reads next. make top-eco
+# Output: 5_1_eco_route_grt.odb and .sdc, routed globally, which eco_route_drt.tcl routes in
+# detail into 5_1_eco_route.odb and .sdc for the threshold-voltage ECO. make top-eco
 # runs this stage only with TOP_ECO_ROUTE=1 (see mk/flow_top.mk for why).
 #
 # Why a routed ECO: the estimate at global route reads long wires of few sinks too well (the
@@ -393,51 +394,6 @@ utl::info FLW 927 "ECO: [dict size $touched] nets touched; the wires of $destroy
   -congestion_report_file $::env(REPORTS_DIR)/5_1_eco_route_congestion.rpt
 utl::info FLW 928 "ECO: global route done after [expr {[clock seconds] - $::eco_start}] s."
 
-# The routed state before the detailed route is kept, so that a stop in it can be resumed.
+# The detailed route runs in a session of its own (eco_route_drt.tcl), from this database.
 write_db $::env(RESULTS_DIR)/5_1_eco_route_grt.odb
-
-# A pin whose access the changed cells took stops the detailed router (DRT-1231), on nets the
-# repair did not touch (eighteenth routed run: the scan enable pin of a weight buffer register).
-# Those nets' wires are destroyed too, and the router runs again, at most three times.
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_1_eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/5_1_eco_route_maze.log \
-  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-set drt_log $::env(LOG_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco_route"}].log
-set tries 0
-while {[catch {detailed_route {*}$drt_args} drt_error]} {
-  incr tries
-  if {$tries > 3 || ![string match *DRT-1231* $drt_error] || ![file exists $drt_log]} {
-    error $drt_error
-  }
-  set log_file [open $drt_log]
-  set log_text [read $log_file]
-  close $log_file
-  set freed 0
-  foreach {- pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-    if {$inst eq "NULL"} {
-      utl::error FLW 999 "ECO: instance of $pin_name not found."
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
-  }
-  utl::info FLW 919 "ECO: detailed route stopped on a pin without access (DRT-1231); the wires of\
-    $freed more nets destroyed, route $tries of 3 again."
-}
-utl::info FLW 929 "ECO: detailed route done after [expr {[clock seconds] - $::eco_start}] s."
-if {![design_is_routed]} {
-  utl::error FLW 935 "ECO: the design has unrouted nets after the incremental route."
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/5_1_eco_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_eco_route.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_eco_route_grt.sdc
