@@ -495,3 +495,16 @@ column channel, 690 of those between y = 60 and 80 um, where the result
 buffer's registers stand. The trial was stopped after the route: with the
 registers sized, that channel cannot be routed. Register sizing is now off
 (``ECO_SIZE_REGISTERS=0``); trial e8 runs the stage without it.
+
+Trial e8 (the stage of commit d74ddb3: registers keep their size) changed
+725 cells and met the guard in three rounds as e7 did; its detailed route
+counted 10,123 and 1,697 violations after its first two passes and
+stopped in the third on the same scan input without access
+(``u_act_buffer.data[10]/SI``). Resumed in the same session, it counted
+11,723 after its first pass and 1,736 after its tenth, falling by a few
+a pass, and was stopped. So the resumption, not the registers alone,
+left the routes of e7 and e8 unfinished. The detailed route now runs in a
+session of its own from the global-route database and starts again from
+it after such a stop, with the listed pins' nets freed
+(``flow/top/eco_route_drt.tcl``, commit 6a18608). Trial e9 runs that
+script on e8's global-route database, with e8's stopped pin listed.
