@@ -165,6 +165,10 @@ an incremental route).
   most four times; resumed in the same session instead, the route started
   from what the stopped one had left and ended at 1,812 and about 1,700
   violations (trials e7 and e8)
+* where the route ends with violations, the signal nets named in the
+  router's report have their wires destroyed and the route runs again over
+  the finished routes, at most twice (``flow/top/eco_route_fix.tcl``;
+  trial e9 ended with two spacing violations)
 
 The threshold-voltage ECO (``flow/top/eco_vt.tcl``) swaps cells between the
 kit's flavours (SLVT, LVT, RVT):
@@ -199,7 +203,8 @@ kit's flavours (SLVT, LVT, RVT):
   setup slack becomes one flavour slower, if that slack is over 30 ps; a
   register may be swapped so only if each of its data inputs keeps 30 ps of
   setup slack too
-* on each path under the setup margin (0 ps), the data-path cell with the
+* on each path under the setup margin (3 ps; sign-off read -0.065 ps on an
+  output that the stage read at +0.1 ps in trial e9), the data-path cell with the
   most hold slack becomes one flavour faster, if that slack is over 10 ps
 * one cell a path a round, up to six rounds, hold again at the end; clock
   tree cells and clock gates change only for the port-register window, and

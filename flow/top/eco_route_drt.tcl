@@ -55,6 +55,14 @@ if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_1_eco_route_drc.rpt
   utl::error FLW 900 "ECO: detailed route stopped on a pin without access (DRT-1231); listed in $free_file for the next route."
 }
 utl::info FLW 929 "ECO: detailed route done after [expr {[clock seconds] - $::eco_start}] s."
+
+# VIOLATIONS LEFT
+# The router can end with a few violations (trial e9: two spacing violations, on M3 against
+# VSS in the west column channel and on M2 against a tile). The signal nets named in the
+# report have their wires destroyed and the route runs again over the finished routes, at most
+# twice.
+source $::env(TOP_FLOW)/eco_route_fix.tcl
+eco_route_fix $::env(REPORTS_DIR)/5_1_eco_route_drc.rpt 2
 if {![design_is_routed]} {
   utl::error FLW 935 "ECO: the design has unrouted nets after the incremental route."
 }
