@@ -107,22 +107,24 @@ detailed route adds to those estimates is never repaired in the main flow.
 The ECO stage is there to mend it. Its scripts start from the base variant's
 routed database (``5_route.odb``, its SDC and final SPEF), copied into a
 variant of its own, ``eco``, and the flow's final stage then writes the
-variant's fill, reports and GDS. ``make top-eco`` runs the threshold-voltage
-ECO (``flow/top/eco_vt.tcl``) on the base variant's routed database and
-final SPEF. With ``TOP_ECO_ROUTE=1`` it runs three scripts in turn:
+variant's fill, reports and GDS. ``make top-eco`` runs four scripts in turn:
 
 1. ``flow/top/eco_route.tcl``, the repair ECO with an incremental route
-   (below);
-2. ``flow/top/eco_extract.tcl``, which extracts that database in a session
+   (below), up to the global route;
+2. ``flow/top/eco_route_drt.tcl``, its detailed route, in a session of its
+   own;
+3. ``flow/top/eco_extract.tcl``, which extracts that database in a session
    of its own and writes its SPEF;
-3. ``flow/top/eco_vt.tcl`` on the repaired database and its SPEF.
+4. ``flow/top/eco_vt.tcl``, the threshold-voltage ECO, on the repaired
+   database and its SPEF.
 
-The repair ECO is not in the default chain: on the seventeenth run's
-database it mended slew and hold, but lost setup where a changed cell
-found no room near its place, and once because the legalizer moved an
-upsized buffer of the result buffer's load net 81.5 um into the next
-column channel (record "neva_mac ECO on the routed top", Repair ECO with
-an incremental route).
+With ``TOP_ECO_ROUTE=0`` the threshold-voltage ECO runs alone on the base
+variant's routed database and final SPEF. The ECO runs at eight threads
+(``TOP_ECO_CORES``), since its routes repeat exactly only at one thread
+count. On the seventeenth run's database the flavour ECO alone (trial e5c)
+left setup at -22.7 ps and 366 slew misses at SS with a clean route; the
+whole chain (trial e9) left -0.065 ps, 168 misses and two router spacing
+violations (record "neva_mac ECO on the routed top").
 
 ``flow/top/eco_route.tcl``:
 
@@ -252,7 +254,7 @@ routing has.
 (``-D top_final``), the abstract, the power sources, the routed picture, the
 hand-off views and the project's checks read the ECO variant. ``TOP_ECO=0``
 makes them read the base variant instead. On the eighth routed run the stage
-took sign-off from setup -109.3 ps and hold -32.0 ps to -37.0 ps and -21.6 ps. The repair ECO is never part of the chain: both of its
+took sign-off from setup -109.3 ps and hold -32.0 ps to -37.0 ps and -21.6 ps. The older repair ECO (``eco.tcl``) is never part of the chain: both of its
 complete runs made setup worse than the routed base they started from:
 
 .. list-table::

@@ -57,18 +57,20 @@ top-final: ## neva_mac: final database, SPEF and GDS with the tile's layout merg
 # route (eco_route.tcl) adds and resizes cells for slew, load, hold and setup and routes only the
 # nets it touched; its database is extracted in a session of its own (eco_extract.tcl); the
 # threshold-voltage ECO (eco_vt.tcl) then swaps cells between the kit's flavours, which share
-# footprint and pins, so that no wire changes. The repair ECO runs only with TOP_ECO_ROUTE=1:
-# its trials mended slew and hold but lost setup where changed cells found no room near their
-# place (record "neva_mac ECO on the routed top", Repair ECO with an incremental route). The
-# older repair ECO (top-eco-reroute) routes the whole design again; it is kept for trials, since
-# its runs made setup worse too.
+# footprint and pins, so that no wire changes. With TOP_ECO_ROUTE=0 the flavour ECO runs alone
+# on the base variant's routed database; its trial on the seventeenth routed run (e5c) left
+# setup -22.7 ps and 366 slew pins, the repair ECO's (e9) -0.065 ps and 168 pins but two router
+# violations (record "neva_mac ECO on the routed top"). The older repair ECO (top-eco-reroute)
+# routes the whole design again; it is kept for trials, since its runs made setup worse.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/neva_mac/eco
 # The signed-off database, GDS and views come from the ECO variant, or from the base variant
 # with TOP_ECO=0.
 TOP_ECO ?= 1
 TOP_FINAL_RESULTS := $(if $(filter 1,$(TOP_ECO)),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
-TOP_ECO_ROUTE ?= 0
-TOP_ECO_VARS = FLOW_VARIANT=eco ECO_HOLD_MARGIN_PS=5 ECO_SETUP_MARGIN_PS=3 ECO_HOLD_GUARD_PS=10 \
+TOP_ECO_ROUTE ?= 1
+# The repair ECO's routes repeat exactly only at one thread count; its trials ran at eight.
+TOP_ECO_CORES ?= 8
+TOP_ECO_VARS = NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco ECO_HOLD_MARGIN_PS=5 ECO_SETUP_MARGIN_PS=3 ECO_HOLD_GUARD_PS=10 \
 	ECO_SETUP_GUARD_PS=30 ECO_VT_ROUNDS=6 ECO_SLVT_MAX_PERCENT=25 ECO_CLOCK_LATE_PS=40 ECO_CLOCK_EARLY_PS=40 ECO_CLOCK_RESERVE_PS=15 \
 	ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=10 ECO_MAX_BUFFER_PERCENT=2 ECO_MAX_MOVE_UM=5 ECO_ROUTE_HOLD_MARGIN_PS=10 ECO_SIZE_REGISTERS=0 ECO_WIRE_CAP_SCALE=$(TOP_ECO_WIRE_CAP_SCALE) \
 	ECO_VT_INPUT=$(if $(filter 1,$(TOP_ECO_ROUTE)),5_1_eco_route,5_0_routed)

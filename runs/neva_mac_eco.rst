@@ -508,3 +508,60 @@ session of its own from the global-route database and starts again from
 it after such a stop, with the listed pins' nets freed
 (``flow/top/eco_route_drt.tcl``, commit 6a18608). Trial e9 runs that
 script on e8's global-route database, with e8's stopped pin listed.
+
+Trial e9: the detailed route in a session of its own
+----------------------------------------------------
+
+Trial e9 ran ``flow/top/eco_route_drt.tcl`` on trial e8's global-route
+database at eight threads, with e8's stopped pin listed, then the
+extraction, the flavour ECO and the final stage as ``make top-eco
+TOP_ECO_ROUTE=1`` does. The route did not stop; its passes counted 10,139,
+1,686, 1,325, 694, 442, 341, 279, 201, 178, 156, 34, 15, 11, 11, 4, 4 and
+2 four times, in 2,867 s. The flavour ECO after it:
+
+.. code-block:: text
+
+   [INFO FLW-0944] ECO before: setup -31.5 ps, hold 1.0 ps, 170 slew violations.
+   [INFO FLW-0979] ECO clock flavours: 0 tree cells changed; port registers from -43.4 to +45.7 ps of their mean 503.1 ps.
+   [INFO FLW-0944] ECO after: setup 0.1 ps, hold -0.0 ps, 170 slew violations.
+
+Sign-off (``signoff run``, not recorded), against trial e5c, the current
+flow's result on the same base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - trial e5c (flavour ECO only)
+     - trial e9 (repair ECO with the guard, then flavours)
+   * - setup at SS
+     - -22.7 ps, 1 endpoint
+     - -0.065 ps, 1 endpoint (``res_data[141]`` output)
+   * - hold at SS / TT / FF
+     - -4.3 / -4.8 / -6.5 ps (2, 2, 6 endpoints)
+     - +4.3 / +3.8 / -0.4 ps (FF: 1 endpoint, ``fill_data[339]``)
+   * - port-register skew at SS / TT / FF
+     - 44.4 / 40.5 / 45.3 ps
+     - 44.2 / 41.0 / 45.9 ps
+   * - slew over 320 ps at SS / TT / FF
+     - 366 / 72 / 42 pins
+     - 168 / 59 / 54 pins (worst 577 ps at ``output2621/A``)
+   * - router violations
+     - 0
+     - 2 (M3 spacing to VSS at 56.77, 72.90 um; M2 spacing to ``u_tile1``
+       at 61.55, 155.91 um)
+   * - LVS, deck, static drop
+     - pass, pass, 2.07%
+     - pass, pass, 2.07%
+
+Setup and hold at SS and TT pass but for 0.065 ps on one output, and hold
+at FF misses by 0.4 ps on one fill input; the routing check fails on the
+two spacing violations. Of the 168 slew misses at SS, 73 are on nets
+driven by INVx1 cells between the result buffer's registers and their
+``res_data`` port buffers (``_12540_`` drives ``output2621``), 64 on the
+result buffer's load-enable net ``net6486``, whose BUFx6f driver the guard
+sent back to its former size, 27 on nets driven straight by registers,
+which keep their size (``ECO_SIZE_REGISTERS=0``), and 4 on a hold cell's
+net. Trial e10 applies the new step for
+violations left (``eco_route_fix.tcl``) to e9's routed database and runs
+the flavour ECO with a 3 ps setup margin.

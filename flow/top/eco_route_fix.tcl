@@ -6,7 +6,7 @@ proc eco_violation_nets {report} {
   set nets [dict create]
   foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
     if {$name in {VDD VSS}} continue
-    dict set nets [string map {\\ ""} $name] 1
+    dict set nets $name 1
   }
   return [list [regexp -all {violation type:} $text] [dict keys $nets]]
 }
@@ -19,6 +19,7 @@ proc eco_route_fix {report passes} {
     set freed 0
     foreach name $names {
       set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr freed

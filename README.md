@@ -88,13 +88,20 @@ port-register skew is met at every corner (44.4, 40.5 and 45.3 ps at SS,
 TT and FF against 47.15 ps; it was 57.8 ps at SS), hold misses by 4.3 ps at
 SS and 6.5 ps at FF on 2 and 6 endpoints (was 5.1 and 7.6 ps on 5 and 15),
 setup by 22.7 ps on the same one endpoint, and slew by 366 pins at SS as
-before: `SIGNOFF OPEN` once the clocks row is out of `signoff/pending`,
-which now describes this result. The routed repair ECO
-(`TOP_ECO_ROUTE=1`) now sends a cell that legalization moved over 5 um back
-to its place one size smaller or to its former master (design review H4);
-with registers sized for slew too (trial e7) its detailed route ended at
-1,812 violations in the west column channel, so registers keep their size
-(`ECO_SIZE_REGISTERS=0`).
+before. The routed repair ECO now sends a cell that legalization moved over
+5 um back to its place one size smaller or to its former master (design
+review H4), and runs its detailed route in a session of its own, started
+again from the global-route database after a stop on a pin without access.
+With it in the chain (`make top-eco`, `TOP_ECO_ROUTE=1`, the default again;
+trial e9) the seventeenth run's database signs off with setup -0.065 ps on
+one output, hold -0.4 ps at FF on one fill input (met at SS and TT), the
+port-register window met at every corner, 168 slew misses at SS (59 at
+TT, 54 at FF), LVS and the deck clean, but 2 router spacing violations:
+`SIGNOFF FAIL` on routing, with every failing check in `signoff/pending`,
+which describes this result. A step that routes the nets named in such
+violations again (`flow/top/eco_route_fix.tcl`) and a 3 ps setup margin in
+the flavour ECO followed; their run (trial e10) is in runs/neva_mac_eco.rst.
+None of these is a clean-checkout run or part of the release.
 
 ## Targets and results
 
@@ -114,7 +121,7 @@ otherwise.
 | tile DRC / LVS | clean | 0 violations / pass | tile sign-off |
 | tile power (workload, TT) | none | 11.3 mW | tile sign-off |
 | top global route overflow | 0 | 8 gcells after 10 rounds, left to the detailed router; 0 since commit a9ec12a (trial) | runs/neva_mac_route.rst |
-| top DRC / LVS | clean | 40 router violations and 5 LVS shorts in the west row channel, 4 deck markers at them; 13 router violations since commit a9ec12a (trial); no violation, LVS and deck clean in the seventeenth routed run (the current flow) | runs/neva_mac_route.rst |
+| top DRC / LVS | clean | 40 router violations and 5 LVS shorts in the west row channel, 4 deck markers at them; 13 router violations since commit a9ec12a (trial); no violation, LVS and deck clean in the seventeenth routed run; 2 spacing violations, LVS and deck clean, with the repair ECO on it (trial e9) | runs/neva_mac_route.rst, runs/neva_mac_eco.rst |
 | static IR drop, top share | <= 2.2% | VDD 1.91%; VDD 1.91% and VSS 2.07% in the seventeenth routed run | top sign-off |
 | top power (workload, TT) | none | 198.8 mW | top sign-off |
 | flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS. Seventeenth routed run: setup +76.7 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -41.2 ps, hold -52.4 ps at SS, -12.1 ps at FF). Trial e5c: setup +76.4 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -22.7 ps, hold -10.6 ps at SS, -9.9 ps at FF) | `make flat-timing` |
@@ -176,25 +183,19 @@ Other targets:
 Every item that is not met stands in `signoff/pending` or `tb/pending` with
 its figure and reason. The larger ones:
 
-- The top misses timing after routing, by little. With the current ECO on
-  the seventeenth routed run (trial e5c), setup misses by 22.7 ps on one
-  endpoint in the spine (`u_fill_decoder.weight_half` into a weight buffer
-  write register, through a BUFx2 that takes 226 ps and a hold cell that
-  the flavour rounds made RVT for a hold path through it), and hold by
-  4.3 ps at SS and 6.5 ps at FF on 2 and 6 endpoints (`fill_data[386]`
-  into its weight staging register, which sits under the staging tree cell
-  that the clock-flavour step slowed for an early register; design review
-  K4). The `res_ready` paths, which missed by 43.4 ps in the tenth and
-  fourteenth runs, meet since the result buffer's select nets are split on
-  the global routes. The threshold-voltage ECO cannot slow a path with no
-  cell between two registers, or size a weak buffer; the repair ECO
-  (`make top-eco-reroute`) costs a whole new detailed route and made setup
-  worse in both its runs (runs/neva_mac_eco.rst). The repair ECO that
-  routes only the nets it changes (`TOP_ECO_ROUTE=1`) made setup worse too
-  (-199.4 and -89.5 ps in its first two trials), where changed cells found
-  no room near their place; it now has a guard for that (design review
-  H4), whose routed trial with registers sized (e7) did not route.
-- Slew: 366 pins over 320 ps at SS in the seventeenth run (459 before the
+- The top misses timing after routing, by less than a picosecond. With the
+  repair ECO on the seventeenth routed run (trial e9), setup misses by
+  0.065 ps on the `res_data[141]` output, which the flavour ECO read at
+  +0.1 ps (its setup margin is 3 ps since), and hold by 0.4 ps at FF on one
+  fill input into its weight staging register, behind a single input
+  buffer. The flavour ECO alone (trial e5c) leaves setup at -22.7 ps on
+  `u_fill_decoder.weight_half` into a weight buffer write register, whose
+  weak BUFx2 only the repair ECO sizes, and hold at -6.5 ps at FF.
+- Slew: 168 pins over 320 ps at SS with the repair ECO (trial e9): 73 on
+  the INVx1 drivers from the result buffer's registers to their `res_data`
+  port buffers and 64 on its load-enable net, whose larger sizes found no
+  room within 5 um in the west column channel, 27 on nets driven straight
+  by registers. 366 pins over 320 ps at SS in the seventeenth run (459 before the
   split). Read with the flow's own extraction, about half of the pins over
   lie on nets of two to four sinks in and beside the west column channel:
   the result buffer's registers drive their own 55 um of wire to their
@@ -222,7 +223,10 @@ its figure and reason. The larger ones:
   branch of its own for the channel's far leaves (by hand at the tree
   stage) and the root nets' double spacing put back (eighteenth run) each
   did worse; the flavour step mends it on the routed database instead.
-- Routing: with twenty router passes the current flow routes without a
+- Routing: the repair ECO's route ends with 2 spacing violations on the
+  seventeenth run's database (trial e9), in the west column channel and at
+  tile 1's edge; the step that routes their nets again is in trial e10.
+  With twenty router passes the main flow routes without a
   violation (seventeenth run); the tenth and fourteenth runs, capped at
   eight passes, left 13 violations and 1 LVS short in the west column
   channel between tiles 2 and 3 (6.48 um wide), where the result buffer's
