@@ -471,6 +471,26 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 1,812 (636 shorts)
      - 64,012
      - neva_mac_eco.rst
+   * - top, repair ECO with the guard, registers not sized, trial e8 (commit d74ddb3), on the seventeenth run's routed database, 8 threads
+     - neva_mac
+     - detailed route of the ECO, resumed in-session after DRT-1231 (stopped at pass 10)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,736 (pass 10)
+     - 64,012
+     - neva_mac_eco.rst
+   * - top, repair ECO with the detailed route in a session of its own, trial e9 (``eco_route_drt.tcl`` of commit 6a18608 on e8's global-route database, then the flavour ECO), 8 threads; routed picture
+     - neva_mac
+     - sign-off (SIGNOFF FAIL: routing, record; slack, electrical, goals open)
+     - -0.065 (output)
+     - -0.065
+     - -0.4 (+4.3 at SS)
+     - n/a
+     - 2 (spacing)
+     - 64,012
+     - neva_mac_eco.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the
