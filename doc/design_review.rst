@@ -954,6 +954,14 @@ Repair ECO with an incremental route) and by reading the script.
      - Report removed; a repair after the guard is not written. The
        extraction after the route and the threshold-voltage ECO's first
        report give the figures.
+   * - H13
+     - The step for violations left routes again only the nets named in
+       the report; in trial e10 the router came back to the same two
+       spacing violations at the same places (an M3 pin access beside a
+       VSS stripe, an M2 access to a tile pin at its edge), which depend on
+       where the cells and pins stand. Its name lookup missed bus nets
+       whose brackets the report escapes.
+     - Lookup fixed; the violations stay open (signoff/pending, routing).
 
 Clock flavours for the port-register window
 -------------------------------------------

@@ -491,6 +491,16 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 2 (spacing)
      - 64,012
      - neva_mac_eco.rst
+   * - top, the step for violations left on trial e9's routed database, trial e10 (``eco_route_fix.tcl`` of commit b281e88), 8 threads
+     - neva_mac
+     - detailed route (stopped in its second pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2 (the same two)
+     - 64,012
+     - neva_mac_eco.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the

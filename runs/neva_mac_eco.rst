@@ -565,3 +565,15 @@ which keep their size (``ECO_SIZE_REGISTERS=0``), and 4 on a hold cell's
 net. Trial e10 applies the new step for
 violations left (``eco_route_fix.tcl``) to e9's routed database and runs
 the flavour ECO with a 3 ps setup margin.
+
+Trial e10 ran the step for violations left (``eco_route_fix.tcl`` of
+commit b281e88) on trial e9's routed database through a one-off driver
+(load, fillers off, the step, fillers back). Its first pass freed only
+``_10301_``, since the report escapes the brackets of ``tile_weight[9]``
+and the lookup did not (fixed in commit 1eb5d0d, not run since), and the
+router came back to the same two spacing violations at the same places
+(5, then 2 for the remaining passes); the second pass began the same way
+and the trial was stopped. The violation against VSS is the M3 access of
+a cell pin beside a VSS stripe in the west column channel, and the other
+is the M2 access to ``u_tile1``'s ``tile_weight[9]`` pin at the tile's
+edge; routing their nets again does not move them.

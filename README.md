@@ -100,7 +100,8 @@ TT, 54 at FF), LVS and the deck clean, but 2 router spacing violations:
 `SIGNOFF FAIL` on routing, with every failing check in `signoff/pending`,
 which describes this result. A step that routes the nets named in such
 violations again (`flow/top/eco_route_fix.tcl`) and a 3 ps setup margin in
-the flavour ECO followed; their run (trial e10) is in runs/neva_mac_eco.rst.
+the flavour ECO followed; run on that database (trial e10), the step came
+back to the same two violations (runs/neva_mac_eco.rst).
 None of these is a clean-checkout run or part of the release.
 
 ## Targets and results
@@ -225,7 +226,9 @@ its figure and reason. The larger ones:
   did worse; the flavour step mends it on the routed database instead.
 - Routing: the repair ECO's route ends with 2 spacing violations on the
   seventeenth run's database (trial e9), in the west column channel and at
-  tile 1's edge; the step that routes their nets again is in trial e10.
+  tile 1's edge; routing their nets again (trial e10) brought them back
+  at the same places, since they come from a pin beside a VSS stripe and a
+  tile pin at the tile's edge.
   With twenty router passes the main flow routes without a
   violation (seventeenth run); the tenth and fourteenth runs, capped at
   eight passes, left 13 violations and 1 LVS short in the west column
