@@ -97,8 +97,9 @@ trial e9) the seventeenth run's database signs off with setup -0.065 ps on
 one output, hold -0.4 ps at FF on one fill input (met at SS and TT), the
 port-register window met at every corner, 168 slew misses at SS (59 at
 TT, 54 at FF), LVS and the deck clean, but 2 router spacing violations:
-`SIGNOFF FAIL` on routing, with every failing check in `signoff/pending`,
-which describes this result. A step that routes the nets named in such
+`SIGNOFF OPEN` (25 checks pass; routing, slack, electrical and goals
+open), with every failing check in `signoff/pending`, which describes
+this result, and its figures recorded in runs/signoff.csv. A step that routes the nets named in such
 violations again (`flow/top/eco_route_fix.tcl`) and a 3 ps setup margin in
 the flavour ECO followed; run on that database (trial e10), the step came
 back to the same two violations (runs/neva_mac_eco.rst).
@@ -116,7 +117,7 @@ otherwise.
 | throughput | <= 272 cycles per block | 272 | bench `workload`, signoff `bench` |
 | tile cells (ROWS = 4) | about 22,000 | 22,289 after synthesis | tile sign-off |
 | tile utilization | 58% | 58.0% (scan netlist over core), 61.4% routed | tile sign-off |
-| SLVT share | <= 28% of cells | tile 0.3% (72 of 23,593 cells), top 3.3% (787 of 23,786); top 4.22% (1,020 of 24,192) on trial e5c | `make slvt-share` |
+| SLVT share | <= 28% of cells | tile 0.3% (72 of 23,593 cells), top 3.3% (787 of 23,786); top 4.22% (1,020 of 24,192) on trial e5c, 4.25% (1,049 of 24,663) on trial e9 | `make slvt-share` |
 | static IR drop, tile share | <= 0.8% | 0.41% | tile sign-off |
 | sliced registers on slot | >= 95% | 99.7% (1,420 of 1,424, routed tile) | `make tile-slice-report` |
 | tile DRC / LVS | clean | 0 violations / pass | tile sign-off |
@@ -125,8 +126,8 @@ otherwise.
 | top DRC / LVS | clean | 40 router violations and 5 LVS shorts in the west row channel, 4 deck markers at them; 13 router violations since commit a9ec12a (trial); no violation, LVS and deck clean in the seventeenth routed run; 2 spacing violations, LVS and deck clean, with the repair ECO on it (trial e9) | runs/neva_mac_route.rst, runs/neva_mac_eco.rst |
 | static IR drop, top share | <= 2.2% | VDD 1.91%; VDD 1.91% and VSS 2.07% in the seventeenth routed run | top sign-off |
 | top power (workload, TT) | none | 198.8 mW | top sign-off |
-| flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS. Seventeenth routed run: setup +76.7 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -41.2 ps, hold -52.4 ps at SS, -12.1 ps at FF). Trial e5c: setup +76.4 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -22.7 ps, hold -10.6 ps at SS, -9.9 ps at FF) | `make flat-timing` |
-| scan flush | every chain | tile 2 chains, top 16 chains (2,408 shift cycles), 0 mismatches; top again on trial e5c, 0 mismatches | `make scan-flush` |
+| flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS. Seventeenth routed run: setup +76.7 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -41.2 ps, hold -52.4 ps at SS, -12.1 ps at FF). Trial e5c: setup +76.4 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -22.7 ps, hold -10.6 ps at SS, -9.9 ps at FF). Trial e9: setup +76.0 ps into the tiles (SS), hold +40.4 ps into and +16.4 ps out of them (FF); top-level port paths fail (setup -5.6 ps, hold -2.2 ps at SS, -4.0 ps at FF) | `make flat-timing` |
+| scan flush | every chain | tile 2 chains, top 16 chains (2,408 shift cycles), 0 mismatches; top again on trials e5c and e9, 0 mismatches | `make scan-flush` |
 | mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 (four of the tile's control mutants only by the tile's own bench) | signoff `mutants` |
 | `make signoff` from a clean checkout | every level signed off | release run: tile SIGNOFF PASS, top SIGNOFF FAIL | runs/make_signoff.rst |
 | RTL coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | signoff `coverage` |
