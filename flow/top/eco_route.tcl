@@ -157,21 +157,37 @@ proc eco_net_worst_slew {net} {
   }
   return $worst
 }
-proc eco_slew_nets {target} {
+# The farthest sink of a net from its driver, in um (Manhattan, cell origins).
+proc eco_net_reach {net driver} {
+  lassign [$driver getLocation] x0 y0
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+  }
+  return [expr {$reach / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc eco_slew_nets {target {registers 0}} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    # Registers are sized only with ECO_SIZE_REGISTERS=1. An upsized result buffer register
-    # once found no room within reach in the west column channel, and legalization stopped
-    # (DPL-0036); legalization below sends every sized register back when that happens. With
-    # registers sized (trial e7), the detailed router left 1,812 violations, 1,482 of them in
-    # the west column channel between x = 50 and 60 um. Clock gates keep their size.
+    # Registers are all sized only with ECO_SIZE_REGISTERS=1. An upsized result buffer
+    # register once found no room within reach in the west column channel, and legalization
+    # stopped (DPL-0036); legalization below sends every sized register back when that
+    # happens. With all registers sized (trial e7), the detailed router left 1,812 violations,
+    # 1,482 of them in the west column channel between x = 50 and 60 um. Otherwise only a
+    # register whose net reaches a sink over ECO_REGISTER_REACH_UM away is sized (the psum
+    # buffer's read registers in the spine drive 66 um to the west column channel; SDFHx2 has
+    # one site more than SDFHx1, for which the guard below makes room in the row). Clock gates
+    # keep their size. With registers 1 (the split below), register-driven nets count too.
     if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
         || [$inst isDoNotTouch]} continue
-    if {[[$inst getMaster] isSequential] && !$::env(ECO_SIZE_REGISTERS)} continue
+    if {[[$inst getMaster] isSequential] && !$::env(ECO_SIZE_REGISTERS) && !$registers
+        && [eco_net_reach $net $inst] <= $::env(ECO_REGISTER_REACH_UM)} continue
     set sta_net [get_nets -quiet [$net getName]]
     if {$sta_net eq ""} continue
     set worst [eco_net_worst_slew $sta_net]
@@ -207,6 +223,7 @@ foreach pass {1 2} {
   }
 }
 utl::info FLW 997 "ECO: $sized driver sizings for slew; $short nets still over the target after the second pass."
+
 # The sizing above goes round the parasitics estimator, which then stops the next repair
 # (EST-0104, inconsistent parasitics state). The nets and their wires are unchanged, so the
 # estimate is made again and the routed wires' SPEF read over it once more.
@@ -215,6 +232,67 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 eco_route_report "after slew sizing"
+
+# SLEW: NETS OF MANY SINKS SPLIT
+# A net of many sinks along a channel still misses the target at its largest driver when most
+# of its load is the sinks' pins at the far end of a long wire: the result buffer's load-enable
+# net net6486 (58 sinks along 55 um of the west column channel, on a BUFx6f) read 456 ps on
+# trial e9's final database and 442 ps with a BUFx12f in its place. Such a net, of at least
+# ECO_SPLIT_MIN_SINKS sinks and still over the target, is cut along the longer side of its
+# sinks' box into groups of at most ECO_SPLIT_FANOUT sinks, each driven by a buffer at the
+# group's centre; the driver then drives the buffers. Nets that reach a clock pin, a tile or a
+# macro are left alone. The buffers are new cells and are legalized as the hold cells are.
+set split_buffers 0
+set split_nets 0
+foreach entry [eco_slew_nets $slew_target 1] {
+  set net_name [lindex $entry 0]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $net_name]] }
+  if {$net eq "NULL"} continue
+  set sinks {}
+  set skip 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set skip 1
+      break
+    }
+    set box [$inst getBBox]
+    lappend sinks [list "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]" \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$skip || [llength $sinks] < $::env(ECO_SPLIT_MIN_SINKS)} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set count [expr {([llength $sinks] + $::env(ECO_SPLIT_FANOUT) - 1) / $::env(ECO_SPLIT_FANOUT)}]
+  for {set group 0} {$group < $count} {incr group} {
+    set first [expr {$group * [llength $sinks] / $count}]
+    set last [expr {($group + 1) * [llength $sinks] / $count - 1}]
+    set part [lrange $sinks $first $last]
+    set pins [get_pins -quiet [lmap sink $part {lindex $sink 0}]]
+    if {[llength $pins] != [llength $part]} {
+      utl::error FLW 804 "ECO split: [llength $pins] of [llength $part] sinks of $net_name found by the timer."
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach sink $part {
+      set sx [expr {$sx + [lindex $sink 1]}]
+      set sy [expr {$sy + [lindex $sink 2]}]
+    }
+    insert_buffer -buffer_cell $::env(ECO_SPLIT_CELL) -load_pins $pins \
+      -location [list [expr {$sx / [llength $part] / $dbu}] [expr {$sy / [llength $part] / $dbu}]] \
+      -buffer_name ecosplit_$split_buffers -net_name ecosplitnet_$split_buffers
+    incr split_buffers
+  }
+  incr split_nets
+  utl::info FLW 805 "ECO split: $net_name, [llength $sinks] sinks in $count groups."
+}
+utl::info FLW 806 "ECO split: $split_nets nets, $split_buffers buffers."
+eco_route_report "after splits"
 
 # HOLD AND SETUP
 # Hold cells go to their loads (hold_cells.tcl); setup is repaired by sizing and flavour only,
@@ -252,6 +330,14 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 926 "ECO: [llength $changed] new or changed cells."
+# Where the repair put its new cells (hold cells at their loads, split buffers at their groups'
+# centres), before legalization.
+set ::eco_new_places [dict create]
+foreach inst $changed {
+  if {![dict exists $before [$inst getName]]} {
+    dict set ::eco_new_places [$inst getName] [$inst getLocation]
+  }
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -260,6 +346,7 @@ foreach inst $held {
 # (DPL-0036: a cell found no room within reach), every resized register goes back to its
 # former master, place and orientation, is held from then on, and legalization runs again.
 set ::eco_sent_back [dict create]
+set ::eco_roomed [dict create]
 proc eco_send_back {inst} {
   lassign [dict get $::before [$inst getName]] master0 loc0 orient0
   if {[[$inst getMaster] getName] ne $master0} {
@@ -273,7 +360,7 @@ proc eco_send_back {inst} {
   dict set ::eco_sent_back [$inst getName] $inst
 }
 proc eco_legalize {} {
-  set locked [concat $::held [dict values $::eco_sent_back]]
+  set locked [concat $::held [dict values $::eco_sent_back] [dict values $::eco_roomed]]
   foreach inst $locked { $inst setPlacementStatus LOCKED }
   set failed [catch {detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)} message]
   foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -289,7 +376,7 @@ proc eco_legalize {} {
   }
   if {!$registers} { error $message }
   utl::warn FLW 983 "ECO: legalization stopped ($message); $registers resized registers sent back."
-  set locked [concat $::held [dict values $::eco_sent_back]]
+  set locked [concat $::held [dict values $::eco_sent_back] [dict values $::eco_roomed]]
   foreach inst $locked { $inst setPlacementStatus LOCKED }
   detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
   foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -316,8 +403,155 @@ utl::info FLW 998 [format "ECO: %d of the changed cells moved over 10 um in lega
 # smaller (the next size of its ladder above the former master), or to its former master,
 # after which it is held: the former master held its place legally among the unchanged cells.
 # The other changed cells are legalized again around it. Repeated until none moves over
-# ECO_MAX_MOVE_UM, at most twelve rounds. New cells (hold cells) have no former place and are
-# only counted.
+# ECO_MAX_MOVE_UM, at most twelve rounds. A new cell (a hold cell or a split buffer) that
+# legalization took over ECO_MAX_MOVE_UM from where the repair put it goes back there with room
+# made as below (trial e11: the four buffers that split net6486 along 55 um went to the free
+# rows at the channel's south end, 3 to 6 um from the die edge); the new cells still over it
+# are listed.
+# Before a cell steps down, room is made for it at its place in its row: the cells on one side
+# of it shift along the row into the free sites nearest to it, each by at most the width that
+# the cell grew (ECO_ROOM_MAX_PUSH cells at most, none fixed, all within the row). In the west
+# column channel, about 95% full, free sites come one or two at a time, so a larger size never
+# found a gap within ECO_MAX_MOVE_UM there and went back to its former master (trial e9:
+# 36 result buffer INVx1 drivers left 73 pins over the slew limit). The cell and the cells it
+# shifts are held from then on; the shifted cells' nets are routed again with the others.
+proc eco_row_index {} {
+  set index [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    dict lappend index [[$inst getBBox] yMin] $inst
+  }
+  return $index
+}
+# The cells to push right so that [a, p) is free in a row (cells: {xMin xMax inst single} by
+# xMin); returns {inst new_xMin} pairs, or "fail".
+proc eco_push_right {cells a p limit max_push} {
+  set moves {}
+  foreach entry $cells {
+    lassign $entry xa xb other single
+    if {$xb <= $a} continue
+    if {$xa < $a} { return fail }
+    if {$xa >= $p} break
+    if {!$single || [$other getPlacementStatus] in {FIRM LOCKED COVER}
+        || $p + ($xb - $xa) > $limit || [llength $moves] >= $max_push} {
+      return fail
+    }
+    lappend moves [list $other $p]
+    set p [expr {$p + $xb - $xa}]
+  }
+  return $moves
+}
+# The same to the left: [q, b) free, cells pushed left, none past limit.
+proc eco_push_left {cells q b limit max_push} {
+  set moves {}
+  foreach entry [lreverse $cells] {
+    lassign $entry xa xb other single
+    if {$xa >= $b} continue
+    if {$xb > $b} { return fail }
+    if {$xb <= $q} break
+    set width [expr {$xb - $xa}]
+    if {!$single || [$other getPlacementStatus] in {FIRM LOCKED COVER}
+        || $q - $width < $limit || [llength $moves] >= $max_push} {
+      return fail
+    }
+    set q [expr {$q - $width}]
+    lappend moves [list $other $q]
+  }
+  return $moves
+}
+# Places inst, whose master is already the new one, at its former place x0 y0 (former width
+# w_old) by shifting its neighbours in the row: the cell grows to the right, to the left, or
+# both, by whole sites, whichever shifts the fewest cells. Changed cells that legalization
+# placed and nothing holds yet (::eco_evictable) count as absent: legalization moved them into
+# the gaps that the cell left (trial e12: 13 cells went back to their former master so, among
+# them _12560_, whose row had a free site beside it), and the next legalization moves them out
+# again. Returns the shifted cells, or "fail" (and changes nothing) when no split has room.
+proc eco_make_room {inst x0 y0 w_old index} {
+  set w_new [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set row_box ""
+  foreach row [[ord::get_db_block] getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] == $y0 && [$rbox xMin] <= $x0 && [$rbox xMax] >= $x0 + $w_old} {
+      set row_box $rbox
+      set site [[$row getSite] getWidth]
+      break
+    }
+  }
+  if {$row_box eq "" || ![dict exists $index $y0]} { return fail }
+  set cells {}
+  foreach other [dict get $index $y0] {
+    if {$other eq $inst || [dict exists $::eco_evictable [$other getName]]} continue
+    set box [$other getBBox]
+    if {[$box yMin] != $y0} continue
+    lappend cells [list [$box xMin] [$box xMax] $other [expr {[$box yMax] - [$box yMin] == $height}]]
+  }
+  # The former places of the other resized cells stay free for them, since they may go back.
+  if {[dict exists $::eco_former_spots $y0]} {
+    foreach spot [dict get $::eco_former_spots $y0] {
+      lassign $spot xa xb name
+      if {$name ne [$inst getName] && [dict exists $::eco_evictable $name]} {
+        lappend cells [list $xa $xb "" 0]
+      }
+    }
+  }
+  set cells [lsort -integer -index 0 $cells]
+  set max_push $::env(ECO_ROOM_MAX_PUSH)
+  set best ""
+  for {set left 0} {$left <= $w_new - $w_old} {incr left $site} {
+    set x [expr {$x0 - $left}]
+    if {$x < [$row_box xMin] || $x + $w_new > [$row_box xMax]} continue
+    # The former place [x0, x0 + w_old) is free but for cells that legalization moved into it,
+    # which are pushed like the others.
+    set right_moves [eco_push_right $cells $x0 [expr {$x + $w_new}] [$row_box xMax] $max_push]
+    if {$right_moves eq "fail"} continue
+    set left_moves [eco_push_left $cells $x $x0 [$row_box xMin] $max_push]
+    if {$left_moves eq "fail"} continue
+    set moves [concat $left_moves $right_moves]
+    if {$best eq "" || [llength $moves] < [llength [lindex $best 1]]} {
+      set best [list $x $moves]
+    }
+  }
+  if {$best eq ""} { return fail }
+  lassign $best x moves
+  foreach move $moves {
+    lassign $move other xn
+    $other setLocation $xn [[$other getBBox] yMin]
+  }
+  $inst setLocation $x $y0
+  return [lmap move $moves {lindex $move 0}]
+}
+# Places a new cell at the site nearest to x in the row nearest to y that has room, among the
+# rows within ECO_NEW_REACH_UM, by shifting its neighbours there; returns the shifted cells or
+# "fail" (and changes nothing). The reach is wider than the guard's: in the west column
+# channel a row seldom has the seven free sites of an HB4 hold cell within a few rows, and
+# legalization took two such cells 60 um away, to the port strip (trial e15).
+proc eco_place_new {inst x y index} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set reach [expr {$::env(ECO_NEW_REACH_UM) * [$block getDbUnitsPerMicron]}]
+  set rows {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {$x < [$rbox xMin] || $x + $width > [$rbox xMax]} continue
+    set distance [expr {abs([$rbox yMin] - $y)}]
+    if {$distance <= $reach} { lappend rows [list $distance $row] }
+  }
+  lassign [$inst getLocation] x1 y1
+  set orient1 [$inst getOrient]
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set rbox [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set xs [expr {[$rbox xMin] + (($x - [$rbox xMin]) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    set shifted [eco_make_room $inst $xs [$rbox yMin] 0 $index]
+    if {$shifted ne "fail"} { return $shifted }
+  }
+  $inst setOrient $orient1
+  $inst setLocation $x1 $y1
+  return fail
+}
 proc eco_step_down {inst master0} {
   set ladder [eco_larger_sizes [[ord::get_db] findMaster $master0]]
   set index [lsearch -exact $ladder [[$inst getMaster] getName]]
@@ -325,19 +559,77 @@ proc eco_step_down {inst master0} {
   return [lindex $ladder [expr {$index - 1}]]
 }
 set max_move $::env(ECO_MAX_MOVE_UM)
+set ::eco_former_spots [dict create]
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] master0 loc0
+  lassign $loc0 x0 y0
+  dict lappend ::eco_former_spots $y0 \
+    [list $x0 [expr {$x0 + [[[ord::get_db] findMaster $master0] getWidth]}] $name]
+}
 for {set round 1} {$round <= 12} {incr round} {
   set stepped 0
   set sent 0
+  set roomed 0
+  set shifted_count 0
+  set row_index [eco_row_index]
+  set ::eco_evictable [dict create]
   foreach inst $changed {
     set name [$inst getName]
+    if {![dict exists $::eco_roomed $name] && ![dict exists $::eco_sent_back $name]} {
+      dict set ::eco_evictable $name 1
+    }
+  }
+  foreach inst $changed {
+    set name [$inst getName]
+    if {[dict exists $::eco_new_places $name] && ![dict exists $::eco_roomed $name]} {
+      # A new cell that legalization took far from where the repair put it goes back there,
+      # with room made in the nearest row; where there is none it stays and is counted below.
+      lassign [dict get $::eco_new_places $name] x0 y0
+      lassign [$inst getLocation] x1 y1
+      if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) <= $max_move} continue
+      set shifted [eco_place_new $inst $x0 $y0 $row_index]
+      if {$shifted ne "fail"} {
+        dict lappend row_index [[$inst getBBox] yMin] $inst
+        dict unset ::eco_evictable $name
+        dict set ::eco_roomed $name $inst
+        foreach other $shifted {
+          dict set ::eco_roomed [$other getName] $other
+          if {[lsearch -exact $changed $other] < 0} { lappend changed $other }
+        }
+        incr roomed
+        incr shifted_count [llength $shifted]
+      }
+      continue
+    }
     if {![dict exists $before $name] || [dict exists $::eco_sent_back $name]} continue
     lassign [dict get $before $name] master0 loc0 orient0
     lassign $loc0 x0 y0
     lassign [$inst getLocation] x1 y1
     if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) <= $max_move} continue
+    if {[[$inst getMaster] getName] ne $master0} {
+      set orient1 [$inst getOrient]
+      $inst setOrient $orient0
+      set shifted [eco_make_room $inst $x0 $y0 [[[ord::get_db] findMaster $master0] getWidth] $row_index]
+      if {$shifted ne "fail"} {
+        dict lappend row_index $y0 $inst
+        dict unset ::eco_evictable $name
+        dict set ::eco_roomed $name $inst
+        foreach other $shifted {
+          dict set ::eco_roomed [$other getName] $other
+          if {[lsearch -exact $changed $other] < 0} { lappend changed $other }
+        }
+        incr roomed
+        incr shifted_count [llength $shifted]
+        continue
+      }
+      $inst setOrient $orient1
+    }
     set smaller [eco_step_down $inst $master0]
     if {$smaller eq $master0} {
       eco_send_back $inst
+      dict unset ::eco_evictable $name
       incr sent
     } else {
       if {![$inst swapMaster [[ord::get_db] findMaster $smaller]]} {
@@ -349,10 +641,23 @@ for {set round 1} {$round <= 12} {incr round} {
     }
   }
   utl::info FLW 914 "ECO guard round $round: of the changed cells moved over $max_move um,\
-    $stepped went back to their place one size smaller and $sent to their former master."
-  if {!$stepped && !$sent} break
+    $roomed went back to their place with room made by shifting $shifted_count cells in their\
+    rows, $stepped went back one size smaller and $sent to their former master."
+  if {!$stepped && !$sent && !$roomed} break
   eco_legalize
 }
+utl::info FLW 808 "ECO: [dict size $::eco_sent_back] cells back at their former master:\
+  [lsort [dict keys $::eco_sent_back]]"
+set far_new {}
+dict for {name place} $::eco_new_places {
+  set inst [$block findInst $name]
+  lassign $place x0 y0
+  lassign [$inst getLocation] x1 y1
+  set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$moved > $max_move} { lappend far_new [format "%s %.1f um" $name $moved] }
+}
+utl::info FLW 809 "ECO: [llength $far_new] of [dict size $::eco_new_places] new cells over $max_move um\
+  from where the repair put them: [join $far_new {, }]"
 foreach inst $changed {
   set name [$inst getName]
   if {[dict exists $before $name]} {

@@ -59,10 +59,11 @@ utl::info FLW 929 "ECO: detailed route done after [expr {[clock seconds] - $::ec
 # VIOLATIONS LEFT
 # The router can end with a few violations (trial e9: two spacing violations, on M3 against
 # VSS in the west column channel and on M2 against a tile). The signal nets named in the
-# report have their wires destroyed and the route runs again over the finished routes, at most
-# twice.
+# report, and from the second pass on the nets of the cells around each violation, have their
+# wires destroyed and the route runs again over the finished routes, at most three times
+# (eco_route_fix.tcl).
 source $::env(TOP_FLOW)/eco_route_fix.tcl
-eco_route_fix $::env(REPORTS_DIR)/5_1_eco_route_drc.rpt 2
+eco_route_fix $::env(REPORTS_DIR)/5_1_eco_route_drc.rpt 3
 if {![design_is_routed]} {
   utl::error FLW 935 "ECO: the design has unrouted nets after the incremental route."
 }

@@ -196,8 +196,68 @@ set clock_swaps [clock_flavour_window $::env(ECO_CLOCK_LATE_PS) $::env(ECO_CLOCK
   $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_CLOCK_RESERVE_PS) 6 eco_vt_constraints]
 eco_vt_report "after clock flavours"
 
-set swaps 0
+# SLEW: DRIVERS MADE FASTER
+# A driver whose net misses the slew limit at a load after the repair ECO (a result buffer
+# INVx1 driving 55 um to its res_data port buffer could not be upsized where it sits; see
+# eco_route.tcl) is made the fastest flavour of its cell, which drives the same wire harder
+# with no cell moved: a probe on trial e9's final database met the 320 ps limit so on 21 of its
+# 39 such nets (INVx1 R to SL: 577 to 423 ps at the worst). A swap stays only where the net then meets the
+# limit and the cell's output keeps the hold margin; the cells kept are held from the hold and
+# setup rounds below, so that a hold round does not slow them again. Clock-tree cells, clock
+# gates, tiles and macros are never swapped here.
+proc slew_net_worst {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+proc slew_round {limit hold_margin} {
+  set candidates {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]
+        || ![string match *_ASAP7_75t_* [$master getName]]} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} continue
+    if {[slew_net_worst $sta_net] > $limit} {
+      lappend candidates [list $sta_net [get_cells -of_objects [get_pins -of_objects $sta_net -filter "direction==output"]]]
+    }
+  }
+  set kept 0
+  set short 0
+  foreach entry $candidates {
+    lassign $entry net cell
+    set from [get_property $cell ref_name]
+    set to $from
+    while {[set faster [vt_step $to faster]] ne ""} { set to $faster }
+    if {$to eq $from} { incr short; continue }
+    if {![replace_cell $cell $to]} {
+      utl::error FLW 948 "ECO: [get_full_name $cell] was not swapped from $from to $to."
+    }
+    set hold [get_property [get_pins -of_objects $cell -filter "direction==output"] slack_min]
+    if {[slew_net_worst $net] > $limit || ($hold ne "INF" && $hold < $hold_margin)} {
+      if {![replace_cell $cell $from]} {
+        utl::error FLW 949 "ECO: [get_full_name $cell] could not be swapped back to $from."
+      }
+      incr short
+      continue
+    }
+    dict set ::vt_kept [get_full_name $cell] 1
+    incr kept
+  }
+  return [list [llength $candidates] $kept $short]
+}
 set ::vt_kept [dict create]
+lassign [slew_round $::env(ECO_SLEW_LIMIT_PS) $hold_margin] missing kept short
+utl::info FLW 803 "ECO slew: $missing nets over $::env(ECO_SLEW_LIMIT_PS) ps at a load; $kept drivers made faster and kept, $short left as they were."
+eco_vt_report "after slew flavours"
+
+set swaps $kept
 foreach kind {hold setup hold} margin [list $hold_margin $setup_margin $hold_margin] \
     guard [list $setup_guard $hold_guard $setup_guard] {
   for {set round 1} {$round <= $rounds} {incr round} {
