@@ -342,75 +342,11 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Legalization of the changed cells, with every unchanged cell and every cell sent back held. Where it stops
-# (DPL-0036: a cell found no room within reach), every resized register goes back to its
-# former master, place and orientation, is held from then on, and legalization runs again.
-set ::eco_sent_back [dict create]
-set ::eco_roomed [dict create]
-proc eco_send_back {inst} {
-  lassign [dict get $::before [$inst getName]] master0 loc0 orient0
-  if {[[$inst getMaster] getName] ne $master0} {
-    set master [[ord::get_db] findMaster $master0]
-    if {$master eq "NULL" || ![$inst swapMaster $master]} {
-      utl::error FLW 917 "ECO: [$inst getName] cannot go back to $master0."
-    }
-  }
-  $inst setOrient $orient0
-  $inst setLocation {*}$loc0
-  dict set ::eco_sent_back [$inst getName] $inst
-}
-proc eco_legalize {} {
-  set locked [concat $::held [dict values $::eco_sent_back] [dict values $::eco_roomed]]
-  foreach inst $locked { $inst setPlacementStatus LOCKED }
-  set failed [catch {detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)} message]
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  if {!$failed} return
-  set registers 0
-  foreach inst $::changed {
-    set name [$inst getName]
-    if {[dict exists $::before $name] && [[$inst getMaster] isSequential]
-        && ![dict exists $::eco_sent_back $name]} {
-      eco_send_back $inst
-      incr registers
-    }
-  }
-  if {!$registers} { error $message }
-  utl::warn FLW 983 "ECO: legalization stopped ($message); $registers resized registers sent back."
-  set locked [concat $::held [dict values $::eco_sent_back] [dict values $::eco_roomed]]
-  foreach inst $locked { $inst setPlacementStatus LOCKED }
-  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-eco_legalize
-# How far legalization took the changed cells from where the repair put them.
-set far 0
-set farthest 0.0
-foreach inst $changed {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  lassign [lindex [dict get $before $name] 1] x0 y0
-  lassign [$inst getLocation] x1 y1
-  set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-  set farthest [expr {max($farthest, $moved)}]
-  if {$moved > 10} { incr far }
-}
-utl::info FLW 998 [format "ECO: %d of the changed cells moved over 10 um in legalization, the farthest %.1f um." $far $farthest]
-
-# GUARD ON LEGALIZATION
-# A resized cell that legalization takes far from its place drives its nets from where the
-# repair did not time it: in trial e2 an upsized buffer went 81.5 um off and setup fell to
-# -89.5 ps (design review H4). Such a cell goes back to its place and orientation, one size
-# smaller (the next size of its ladder above the former master), or to its former master,
-# after which it is held: the former master held its place legally among the unchanged cells.
-# The other changed cells are legalized again around it. Repeated until none moves over
-# ECO_MAX_MOVE_UM, at most twelve rounds. A new cell (a hold cell or a split buffer) that
-# legalization took over ECO_MAX_MOVE_UM from where the repair put it goes back there with room
-# made as below (trial e11: the four buffers that split net6486 along 55 um went to the free
-# rows at the channel's south end, 3 to 6 um from the die edge); the new cells still over it
-# are listed.
-# Before a cell steps down, room is made for it at its place in its row: the cells on one side
+# ROOM IN THE ROW
+# Before a cell that legalization took far steps down (guard below), and before a resized
+# register is legalized, room is made for it at its place in its row: the cells on either side
 # of it shift along the row into the free sites nearest to it, each by at most the width that
-# the cell grew (ECO_ROOM_MAX_PUSH cells at most, none fixed, all within the row). In the west
+# the cell grew (ECO_ROOM_MAX_PUSH cells a side at most, none fixed, all within the row). In the west
 # column channel, about 95% full, free sites come one or two at a time, so a larger size never
 # found a gap within ECO_MAX_MOVE_UM there and went back to its former master (trial e9:
 # 36 result buffer INVx1 drivers left 73 pins over the slew limit). The cell and the cells it
@@ -552,13 +488,11 @@ proc eco_place_new {inst x y index} {
   $inst setLocation $x1 $y1
   return fail
 }
-proc eco_step_down {inst master0} {
-  set ladder [eco_larger_sizes [[ord::get_db] findMaster $master0]]
-  set index [lsearch -exact $ladder [[$inst getMaster] getName]]
-  if {$index <= 0} { return $master0 }
-  return [lindex $ladder [expr {$index - 1}]]
-}
-set max_move $::env(ECO_MAX_MOVE_UM)
+# Cells sent back to their former master and place, and cells placed with room made for them
+# (see below), are held from then on.
+set ::eco_sent_back [dict create]
+set ::eco_roomed [dict create]
+# The former places of the resized cells, kept free for them (see eco_make_room).
 set ::eco_former_spots [dict create]
 foreach inst $changed {
   set name [$inst getName]
@@ -568,6 +502,109 @@ foreach inst $changed {
   dict lappend ::eco_former_spots $y0 \
     [list $x0 [expr {$x0 + [[[ord::get_db] findMaster $master0] getWidth]}] $name]
 }
+
+# Resized registers get room at their place before legalization: SDFHx2 is one site wider than
+# SDFHx1, and legalization found no place within its reach for one of the five registers sized
+# in trial e16 (DPL-0036), so all five went back to their former size.
+set row_index [eco_row_index]
+set ::eco_evictable [dict create]
+foreach inst $changed { dict set ::eco_evictable [$inst getName] 1 }
+set registers_roomed 0
+set registers_short {}
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $before $name] || ![[$inst getMaster] isSequential]} continue
+  lassign [dict get $before $name] master0 loc0 orient0
+  if {[[$inst getMaster] getName] eq $master0} continue
+  lassign $loc0 x0 y0
+  dict unset ::eco_evictable $name
+  set shifted [eco_make_room $inst $x0 $y0 [[[ord::get_db] findMaster $master0] getWidth] $row_index]
+  if {$shifted eq "fail"} {
+    dict set ::eco_evictable $name 1
+    lappend registers_short $name
+    continue
+  }
+  dict set ::eco_roomed $name $inst
+  foreach other $shifted { dict set ::eco_roomed [$other getName] $other }
+  incr registers_roomed
+}
+foreach inst [dict values $::eco_roomed] {
+  if {[lsearch -exact $changed $inst] < 0} { lappend changed $inst }
+}
+utl::info FLW 810 "ECO: $registers_roomed resized registers given room at their place;\
+  [llength $registers_short] without: $registers_short"
+
+# Legalization of the changed cells, with every unchanged cell and every cell sent back held. Where it stops
+# (DPL-0036: a cell found no room within reach), every resized register goes back to its
+# former master, place and orientation, is held from then on, and legalization runs again.
+proc eco_send_back {inst} {
+  lassign [dict get $::before [$inst getName]] master0 loc0 orient0
+  if {[[$inst getMaster] getName] ne $master0} {
+    set master [[ord::get_db] findMaster $master0]
+    if {$master eq "NULL" || ![$inst swapMaster $master]} {
+      utl::error FLW 917 "ECO: [$inst getName] cannot go back to $master0."
+    }
+  }
+  $inst setOrient $orient0
+  $inst setLocation {*}$loc0
+  dict set ::eco_sent_back [$inst getName] $inst
+}
+proc eco_legalize {} {
+  set locked [concat $::held [dict values $::eco_sent_back] [dict values $::eco_roomed]]
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
+  set failed [catch {detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)} message]
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {!$failed} return
+  set registers 0
+  foreach inst $::changed {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [[$inst getMaster] isSequential]
+        && ![dict exists $::eco_sent_back $name]} {
+      eco_send_back $inst
+      incr registers
+    }
+  }
+  if {!$registers} { error $message }
+  utl::warn FLW 983 "ECO: legalization stopped ($message); $registers resized registers sent back."
+  set locked [concat $::held [dict values $::eco_sent_back] [dict values $::eco_roomed]]
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+eco_legalize
+# How far legalization took the changed cells from where the repair put them.
+set far 0
+set farthest 0.0
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [lindex [dict get $before $name] 1] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set farthest [expr {max($farthest, $moved)}]
+  if {$moved > 10} { incr far }
+}
+utl::info FLW 998 [format "ECO: %d of the changed cells moved over 10 um in legalization, the farthest %.1f um." $far $farthest]
+
+# GUARD ON LEGALIZATION
+# A resized cell that legalization takes far from its place drives its nets from where the
+# repair did not time it: in trial e2 an upsized buffer went 81.5 um off and setup fell to
+# -89.5 ps (design review H4). Such a cell goes back to its place and orientation, one size
+# smaller (the next size of its ladder above the former master), or to its former master,
+# after which it is held: the former master held its place legally among the unchanged cells.
+# The other changed cells are legalized again around it. Repeated until none moves over
+# ECO_MAX_MOVE_UM, at most twelve rounds. A new cell (a hold cell or a split buffer) that
+# legalization took over ECO_MAX_MOVE_UM from where the repair put it goes back there with room
+# made as below (trial e11: the four buffers that split net6486 along 55 um went to the free
+# rows at the channel's south end, 3 to 6 um from the die edge); the new cells still over it
+# are listed.
+proc eco_step_down {inst master0} {
+  set ladder [eco_larger_sizes [[ord::get_db] findMaster $master0]]
+  set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+  if {$index <= 0} { return $master0 }
+  return [lindex $ladder [expr {$index - 1}]]
+}
+set max_move $::env(ECO_MAX_MOVE_UM)
 for {set round 1} {$round <= 12} {incr round} {
   set stepped 0
   set sent 0
