@@ -141,22 +141,39 @@ violations (record "neva_mac ECO on the routed top").
   wires are not touched, so the detailed router keeps them)
 * slew: each driver whose net misses 288 ps (320 ps less 10%) at a load is
   sized up to the smallest larger cell of the same function, flavour and
-  pins that meets it, or the largest there is, in two passes; no cell is
+  pins that meets it, or the largest there is, in two passes; no repeater is
   added, since a repeater on a net that crosses a tile has no row under it
   and was legalized up to 57 um off in a trial (record "neva_mac ECO on the
-  routed top"); registers keep their size unless ``ECO_SIZE_REGISTERS=1``,
-  since with them sized the west column channel did not route (trial e7)
+  routed top"); a register is sized only where its net reaches a sink over
+  40 um away (``ECO_REGISTER_REACH_UM``), or every register with
+  ``ECO_SIZE_REGISTERS=1``, since with all of them sized the west column
+  channel did not route (trial e7)
+* slew, nets of many sinks: a net still over the target with 8 or more
+  sinks, which reaches no clock pin, tile or SRAM, is cut along the longer
+  side of its sinks' box into groups of at most 16, each driven by a BUFx2
+  at the group's centre (the result buffer's load-enable net, 58 sinks along
+  55 um of the west column channel, read 442 ps at SS even behind a BUFx12f
+  on trial e9's database)
 * hold repair (10 ps margin, at most 2% more buffers), each new chain moved
   to its loads; setup repair by sizing and flavour only (0 ps margin), with
   no buffering, buffer removal, pin swap or cloning
 * only new and changed cells are legalized, every other cell held; a
-  resized cell that legalization moves more than 5 um goes back to its
-  place and orientation one size smaller, or to its former master, after
-  which it is held, and the other changed cells are legalized again around
-  it, until none moves that far (at most twelve rounds; on the seventeenth
-  run's database 5 cells went back one size smaller and 29 to their former
-  master in three rounds, trial e7); new hold cells are not guarded
-  (design review H11); the
+  resized register first gets room at its place, by shifting the cells
+  beside it in its row (below); a resized cell that legalization moves more
+  than 5 um goes back to its place with room made the same way, or else one
+  size smaller, or to its former master, after which it is held, and the
+  other changed cells are legalized again around it, until none moves that
+  far (at most twelve rounds); a new cell (hold cell or split buffer) that
+  legalization moves more than 5 um goes back within 15 um of where the
+  repair put it, with room made in the nearest row that has it, and the new
+  cells still farther are listed. Room is made by shifting at most ten cells
+  a side along the row into the nearest free sites, each by at most the
+  width the cell grew; changed cells not yet held count as absent and are
+  legalized again, and the former places of resized cells stay free for
+  them. The west column channel's rows are about 95% full with free sites
+  one or two at a time, so before this step a larger size there found no
+  gap within 5 um and went back to its former master (13 cells in trial
+  e12, 2 with room made in trial e15); the
   wires of each net on a changed cell are destroyed, the incremental route
   ends, and the detailed router routes those nets with the flow's router
   settings and seed, keeping every other net's wires; the detailed route
@@ -168,9 +185,12 @@ violations (record "neva_mac ECO on the routed top").
   from what the stopped one had left and ended at 1,812 and about 1,700
   violations (trials e7 and e8)
 * where the route ends with violations, the signal nets named in the
-  router's report have their wires destroyed and the route runs again over
-  the finished routes, at most twice (``flow/top/eco_route_fix.tcl``;
-  trial e9 ended with two spacing violations)
+  router's report, and from the second pass on the signal nets of the
+  standard cells within 1.5 um of each violation, have their wires
+  destroyed and the route runs again over the finished routes, at most
+  three times (``flow/top/eco_route_fix.tcl``; trial e9 ended with two
+  spacing violations, which rerouting the named nets alone brought back,
+  trial e10)
 
 The threshold-voltage ECO (``flow/top/eco_vt.tcl``) swaps cells between the
 kit's flavours (SLVT, LVT, RVT):
@@ -208,6 +228,11 @@ kit's flavours (SLVT, LVT, RVT):
 * on each path under the setup margin (3 ps; sign-off read -0.065 ps on an
   output that the stage read at +0.1 ps in trial e9), the data-path cell with the
   most hold slack becomes one flavour faster, if that slack is over 10 ps
+* slew, before the hold and setup rounds: the driver of a net over the
+  320 ps limit at a load becomes the fastest flavour of its cell where that
+  meets the limit and its output keeps the hold margin, and is then held
+  from the rounds below (on trial e9's database 21 of 39 such nets met the
+  limit so)
 * one cell a path a round, up to six rounds, hold again at the end; clock
   tree cells and clock gates change only for the port-register window, and
   SRAMs and the tiles are never swapped
@@ -216,7 +241,8 @@ The flavours of a cell share footprint and pins, so no cell moves and no wire
 changes: the routing is the detailed router's, and the stage takes about a
 minute. It cannot add delay where a path has no cell left to slow, such as a
 scan path from one register's output straight into the next one's scan
-input, and it does not touch slew.
+input, and it mends slew only where a faster flavour of the driver is
+enough.
 
 ``make top-eco-reroute`` runs ``flow/top/eco.tcl``, the older repair ECO,
 kept for trials:

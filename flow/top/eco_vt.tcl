@@ -201,9 +201,9 @@ eco_vt_report "after clock flavours"
 # INVx1 driving 55 um to its res_data port buffer could not be upsized where it sits; see
 # eco_route.tcl) is made the fastest flavour of its cell, which drives the same wire harder
 # with no cell moved: a probe on trial e9's final database met the 320 ps limit so on 21 of its
-# 39 such nets (INVx1 R to SL: 577 to 423 ps at the worst). A swap stays only where the net then meets the
-# limit and the cell's output keeps the hold margin; the cells kept are held from the hold and
-# setup rounds below, so that a hold round does not slow them again. Clock-tree cells, clock
+# 39 such nets (INVx1 R to SL: 577 to 423 ps at the worst). A swap stays only where the net
+# then meets the limit and the cell's output keeps the hold margin; the cells kept are held
+# from the hold and setup rounds below, so that a hold round does not slow them again. Clock-tree cells, clock
 # gates, tiles and macros are never swapped here.
 proc slew_net_worst {net} {
   set worst 0.0
@@ -255,6 +255,9 @@ proc slew_round {limit hold_margin} {
 set ::vt_kept [dict create]
 lassign [slew_round $::env(ECO_SLEW_LIMIT_PS) $hold_margin] missing kept short
 utl::info FLW 803 "ECO slew: $missing nets over $::env(ECO_SLEW_LIMIT_PS) ps at a load; $kept drivers made faster and kept, $short left as they were."
+# Read again, as after each kind of round below: on trial e9's database the stage's own figure
+# after these swaps was setup -1254.7 ps, and -26.7 ps once read again.
+eco_vt_constraints
 eco_vt_report "after slew flavours"
 
 set swaps $kept
