@@ -168,7 +168,7 @@ proc eco_net_reach {net driver} {
   }
   return [expr {$reach / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
-proc eco_slew_nets {target {registers 0}} {
+proc eco_slew_nets {target} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
@@ -183,10 +183,10 @@ proc eco_slew_nets {target {registers 0}} {
     # register whose net reaches a sink over ECO_REGISTER_REACH_UM away is sized (the psum
     # buffer's read registers in the spine drive 66 um to the west column channel; SDFHx2 has
     # one site more than SDFHx1, for which the guard below makes room in the row). Clock gates
-    # keep their size. With registers 1 (the split below), register-driven nets count too.
+    # keep their size.
     if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
         || [$inst isDoNotTouch]} continue
-    if {[[$inst getMaster] isSequential] && !$::env(ECO_SIZE_REGISTERS) && !$registers
+    if {[[$inst getMaster] isSequential] && !$::env(ECO_SIZE_REGISTERS)
         && [eco_net_reach $net $inst] <= $::env(ECO_REGISTER_REACH_UM)} continue
     set sta_net [get_nets -quiet [$net getName]]
     if {$sta_net eq ""} continue
@@ -237,14 +237,17 @@ eco_route_report "after slew sizing"
 # A net of many sinks along a channel still misses the target at its largest driver when most
 # of its load is the sinks' pins at the far end of a long wire: the result buffer's load-enable
 # net net6486 (58 sinks along 55 um of the west column channel, on a BUFx6f) read 456 ps on
-# trial e9's final database and 442 ps with a BUFx12f in its place. Such a net, of at least
-# ECO_SPLIT_MIN_SINKS sinks and still over the target, is cut along the longer side of its
-# sinks' box into groups of at most ECO_SPLIT_FANOUT sinks, each driven by a buffer at the
-# group's centre; the driver then drives the buffers. Nets that reach a clock pin, a tile or a
-# macro are left alone. The buffers are new cells and are legalized as the hold cells are.
+# trial e9's final database and 442 ps with a BUFx12f in its place. Such a net, of more than
+# ECO_SPLIT_FANOUT sinks and still over the target, is cut along the longer side of its sinks'
+# box into groups of at most ECO_SPLIT_FANOUT sinks, each driven by a buffer at the group's
+# centre; the driver then drives the buffers. Nets that reach a clock pin, a tile or a macro
+# are left alone, and so are nets driven by a register: in trial e17 the fill decoder's weight_half register net (15 sinks from x = 22 to
+# 146 um, on an SDFHx4) went behind one buffer, and setup on the weight gates' enables and the
+# east write registers fell to -118.3 ps. The buffers are new cells and are legalized as the
+# hold cells are.
 set split_buffers 0
 set split_nets 0
-foreach entry [eco_slew_nets $slew_target 1] {
+foreach entry [eco_slew_nets $slew_target] {
   set net_name [lindex $entry 0]
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $net_name]] }
@@ -262,7 +265,8 @@ foreach entry [eco_slew_nets $slew_target 1] {
     lappend sinks [list "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]" \
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  if {$skip || [llength $sinks] < $::env(ECO_SPLIT_MIN_SINKS)} continue
+  if {$skip || [llength $sinks] <= $::env(ECO_SPLIT_FANOUT)
+      || [[[$net getFirstOutput] getInst] getMaster] isSequential]} continue
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
