@@ -266,7 +266,7 @@ foreach entry [eco_slew_nets $slew_target] {
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   if {$skip || [llength $sinks] <= $::env(ECO_SPLIT_FANOUT)
-      || [[[$net getFirstOutput] getInst] getMaster] isSequential]} continue
+      || [[[[$net getFirstOutput] getInst] getMaster] isSequential]} continue
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
