@@ -884,7 +884,9 @@ Repair ECO with an incremental route) and by reading the script.
      - Sizing a driver up loads its own input net more. The second sizing
        pass catches that within the stage, but the threshold-voltage ECO
        after it does not look at slew.
-     - Open.
+     - Changed: the threshold-voltage ECO makes the driver of a net over
+       the limit its fastest flavour where that meets it (FLW-0803); a
+       larger input load from a sizing is still not looked at there.
    * - H4
      - Every cell but the changed ones is held, so a changed cell that
        finds no room nearby moves far: in trial e2, 7 of 331 changed cells
@@ -945,7 +947,12 @@ Repair ECO with an incremental route) and by reading the script.
        guard's legalizations moved some cell 54.1 to 56.1 um while no
        resized cell was over 5 um (trial e7), so a new hold cell was most
        likely pushed that far, with no check.
-     - Open: a new cell should be held to its place after the repair.
+     - Changed: a new cell that legalization moves over 5 um from where
+       the repair put it goes back within 15 um of that place, with room
+       made in the nearest row that has it, and is held; the new cells
+       still farther are listed (FLW-0809). In the seventeenth run's repair
+       stage (trial e17) 27 of 478 new cells stayed 5.0 to 13.4 um off,
+       where two hold cells had been 60 um off (trial e15).
    * - H12
      - Nothing is timed again after the guard, which undid 34 repairs and
        sent 5 registers back in trial e7; the figures the stage printed
@@ -961,7 +968,10 @@ Repair ECO with an incremental route) and by reading the script.
        VSS stripe, an M2 access to a tile pin at its edge), which depend on
        where the cells and pins stand. Its name lookup missed bus nets
        whose brackets the report escapes.
-     - Lookup fixed; the violations stay open (signoff/pending, routing).
+     - Lookup fixed; from the second pass on, the nets of the standard
+       cells within 1.5 um of each violation are routed again as well,
+       three passes in all. The routes of trials e17 and e18 ended with no
+       violation, so the wider step has not run on a violation yet.
 
 Clock flavours for the port-register window
 -------------------------------------------
@@ -1047,3 +1057,77 @@ port-register window) and by reading the scripts.
        (``psum_in[146]``) is not the one sign-off picks at each corner.
      - Note; the figures differ by about a picosecond.
 
+
+Room in the row, splits and slew flavours
+-----------------------------------------
+
+Weaknesses of the repair ECO's room-making, net splits and register sizing
+(``flow/top/eco_route.tcl``) and of the threshold-voltage ECO's slew round
+(``flow/top/eco_vt.tcl``), found on their trials on the seventeenth routed
+run's database (record "neva_mac ECO on the routed top", Room in the row)
+and by reading the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - finding and case
+     - status
+   * - R1
+     - Room is made by shifting unchanged cells, whose nets are then
+       routed again: in trial e17 the guard's first round shifted 97 cells
+       for 39 cells, and the stage touched 1,673 nets against 1,470 without
+       the step (trial e11), in the west column channel, where routing all
+       resized registers failed once (trial e7).
+     - The routes of trials e17 and e18 ended with no violation after six
+       and seven passes (e9: seventeen passes, 2 left); what the rerouted
+       nets did to timing is R8.
+   * - R2
+     - Room-making does not look at pin access or at the routes around the
+       shifted cells; a shifted cell can take an access point that another
+       net's kept wire uses.
+     - Open; the detailed router's violations and DRT-1231 stops show it.
+   * - R3
+     - Changed cells not yet held count as absent when room is made, and
+       the next legalization moves them out; one of them can then land
+       over 5 um away and need room itself, so the guard runs more rounds
+       (nine in trial e17, at most twelve before FLW-0917 stops the stage).
+     - Open; bounded by the round limit.
+   * - R4
+     - The splits and the register sizings are chosen on the estimate over
+       the routed SPEF before legalization, and nothing is timed again
+       after the guard (H12); a split buffer that the guard puts back
+       within 15 um instead of at its group's centre is not re-checked.
+     - Open; the threshold-voltage ECO's first report and sign-off give
+       the figures.
+   * - R5
+     - Three psum buffer read registers in the spine (``read_data[84]``,
+       ``[89]``, ``[90]``), whose nets reach 66 um west, found no room
+       within ten cells a side and keep SDFHx1 (trial e17, FLW-0810).
+     - Open; their nets stay over the slew limit unless the flavour round
+       meets it.
+   * - R6
+     - The slew round in the threshold-voltage ECO checks hold only at the
+       swapped cell's output, on the timer's figures before the SDC and
+       SPEF are read again; the hold rounds after the reload hold the
+       swapped cells, so a hold miss through one is mended on other cells
+       of its path or not at all.
+     - Open.
+   * - R7
+     - Nets are split only where sizing missed the target before the guard:
+       ``place8084`` (a BUFx5 driving 57 sinks along 20 um of the west
+       column channel) was sized so that its net met the target, then went
+       back to its former master in the guard, and its net was not split
+       (trial e17).
+     - Open; the flavour round may mend it, sign-off shows whether it does.
+   * - R8
+     - The stage's figures before its route do not bound the result: trial
+       e18's repair stage read setup -4.2 ps and no slew miss, and after
+       the route and the flavour ECO sign-off read -130.6 ps on five fill
+       decoder endpoints and 64 slew pins, on nets of 100 um and more
+       (``_15560_`` into ``hold9436``, ``fill_valid``'s input buffer,
+       ``fill_ready``'s BUFx3). Trial e9, with the previous stage, met
+       them; which change moved them (shifted cells and their nets routed
+       again, the 3 ps setup margin, the sizings) is not isolated.
+     - Open: the next trial times the routed result of each change
+       against e9 on those paths.

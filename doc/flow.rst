@@ -123,8 +123,11 @@ variant's routed database and final SPEF. The ECO runs at eight threads
 (``TOP_ECO_CORES``), since its routes repeat exactly only at one thread
 count. On the seventeenth run's database the flavour ECO alone (trial e5c)
 left setup at -22.7 ps and 366 slew misses at SS with a clean route; the
-whole chain (trial e9) left -0.065 ps, 168 misses and two router spacing
-violations (record "neva_mac ECO on the routed top").
+chain before room was made in the rows (trial e9, from an earlier trial's
+global-route database) left -0.065 ps, 168 misses and two router spacing
+violations; the chain as it stands (trial e18, commit 39019dc) routes
+clean and leaves 64 misses, but setup at -130.6 ps on five fill decoder
+endpoints (record "neva_mac ECO on the routed top"; design review R8).
 
 ``flow/top/eco_route.tcl``:
 
@@ -148,12 +151,14 @@ violations (record "neva_mac ECO on the routed top").
   40 um away (``ECO_REGISTER_REACH_UM``), or every register with
   ``ECO_SIZE_REGISTERS=1``, since with all of them sized the west column
   channel did not route (trial e7)
-* slew, nets of many sinks: a net still over the target with 8 or more
-  sinks, which reaches no clock pin, tile or SRAM, is cut along the longer
-  side of its sinks' box into groups of at most 16, each driven by a BUFx2
-  at the group's centre (the result buffer's load-enable net, 58 sinks along
-  55 um of the west column channel, read 442 ps at SS even behind a BUFx12f
-  on trial e9's database)
+* slew, nets of many sinks: a net still over the target with more than 16
+  sinks, not driven by a register, which reaches no clock pin, tile or
+  SRAM, is cut along the longer side of its sinks' box into groups of at
+  most 16, each driven by a BUFx2 at the group's centre (the result
+  buffer's load-enable net, 58 sinks along 55 um of the west column
+  channel, read 442 ps at SS even behind a BUFx12f on trial e9's database;
+  a register's net of 15 sinks put behind one buffer cost 118 ps of setup
+  in trial e17)
 * hold repair (10 ps margin, at most 2% more buffers), each new chain moved
   to its loads; setup repair by sizing and flavour only (0 ps margin), with
   no buffering, buffer removal, pin swap or cloning

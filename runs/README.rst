@@ -501,6 +501,46 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 2 (the same two)
      - 64,012
      - neva_mac_eco.rst
+   * - top, repair stage alone with room made in the rows, trials e11 to e15 and e17's check (``eco_route.tcl`` on the seventeenth run's routed database), 7 or 8 threads
+     - neva_mac
+     - global route of the ECO
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,012
+     - neva_mac_eco.rst
+   * - top, ``make top-eco`` of commit e3761b2 (room in the rows, splits, slew flavours), trial e16, 8 threads
+     - neva_mac
+     - detailed route of the ECO (stopped on DRT-1231, then by hand for e17)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 923 (pass 2)
+     - 64,012
+     - neva_mac_eco.rst
+   * - top, ``make top-eco`` of commit b3a3a63 (register room), trial e17, 8 threads
+     - neva_mac
+     - sign-off (SIGNOFF FAIL: routing row stale, record; slack, electrical, goals open)
+     - -119.0
+     - -1,314
+     - -5.2 (-2.6 at SS)
+     - n/a
+     - 0
+     - 64,012
+     - neva_mac_eco.rst
+   * - top, ``make top-eco`` of commit 39019dc, trial e18, 8 threads; routed picture, figures recorded in signoff.csv
+     - neva_mac
+     - sign-off (see the record; slack, electrical, goals open)
+     - -130.6
+     - -390.3
+     - -6.6 (-3.4 at SS)
+     - n/a
+     - 0
+     - 64,012
+     - neva_mac_eco.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the

@@ -577,3 +577,199 @@ and the trial was stopped. The violation against VSS is the M3 access of
 a cell pin beside a VSS stripe in the west column channel, and the other
 is the M2 access to ``u_tile1``'s ``tile_weight[9]`` pin at the tile's
 edge; routing their nets again does not move them.
+
+Room in the row, splits and slew flavours: trials e11 to e17
+------------------------------------------------------------
+
+Trial e9's slew misses had three causes, read from its final database with
+its SPEF (probes on the database, cells swapped in the probe only):
+
+* the result buffer's INVx1 drivers of the ``res_data`` port buffers, 55 um
+  west over the tiles: made the SLVT flavour in place, 16 of their 25
+  nets met the 320 ps limit (577 to 423 ps at the worst), and all 25 did
+  as INVx2 SLVT; the guard had sent their larger sizes back because the
+  west column channel's rows are about 95% full (x 55.0 to 59.9 um, three
+  to five free sites a row, one or two at a time), so no gap within 5 um
+  held a larger size;
+* the load-enable net ``net6486``: 58 sinks along 55 um of the channel,
+  456 ps, and still 442 ps behind a BUFx12f, since most of its load is the
+  sinks' pins at the far end of the wire;
+* nets driven straight by registers: the psum buffer's read registers in
+  the spine drive 66 um west (SDFHx2 met the limit, the SLVT flavour of
+  SDFHx1 did not).
+
+The repair ECO now makes room for a resized cell at its place by shifting
+the cells beside it in its row (at most ten a side, each by at most the
+growth), first for resized registers and then in the guard, and puts new
+cells back within 15 um of where the repair put them the same way; nets of
+8 or more sinks still over the target are split into groups of at most 16;
+registers whose nets reach over 40 um are sized. The flavour ECO makes the
+driver of a net over the limit its fastest flavour where that meets it.
+Trials e11 to e15 and e17's first check ran ``eco_route.tcl`` alone on the
+seventeenth run's routed database (7 or 8 threads) to read the guard:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - guard (round 1) and result
+   * - e11
+     - room on one side, new cells not guarded
+     - 12 cells given room (16 shifted), 13 back at their former master;
+       the four buffers splitting ``net6486`` legalized to y = 3 to 6 um,
+       at the channel's south end, up to 34.6 um from their groups
+   * - e12
+     - room on either side or both
+     - the same 13 back at their former master
+   * - e13
+     - new cells put back with room in their nearest row
+     - 21 given room (47 shifted); 32 new cells still over 5 um, the split
+       buffers among them (BUFx4f, eight sites)
+   * - e14
+     - unheld changed cells count as absent, former places kept free
+     - 28 given room (41 shifted), 2 back at their former master
+       (``_12535_``, ``place8084``); 33 new cells over 5 um, the split
+       buffers among them
+   * - e15
+     - split cell BUFx2, ten cells a side, new cells in any row within 5 um
+     - 25 given room (47 shifted); split buffers within 5 um; 25 new cells
+       over 5 um, two hold cells 60 um off at the port strip
+   * - e17 (check)
+     - registers reaching over 40 um sized, given room before legalization;
+       new cells within 15 um
+     - 2 of 5 registers given room, 3 without (the psum buffer's read
+       registers in the spine); 39 given room (97 shifted), 5 back at their
+       former master, 27 new cells 5.0 to 13.4 um off; 1,673 nets touched
+       (e11: 1,470)
+
+Trial e16 ran ``make top-eco`` of commit e3761b2 (the step without register
+room) at eight threads; legalization stopped once on the five resized
+registers (DPL-0036) and sent them back. Its detailed route counted 13,436
+and 923 violations after its first two passes (trial e9: 10,139 and 1,686)
+and stopped in the third on ``u_act_buffer.data[10]/SI`` without access
+(DRT-1231), as e7, e8 and e9's base had. It was stopped in its second route
+when trial e17, the same flow with register room, was ready.
+
+A probe ran the detailed router's pin access alone on e16's global-route
+database: it found an access point for every standard-cell pin
+(``stdCellPinNoAp = 0``), so the stop comes from the routes kept around the
+pin, not from the pin's own access, and it cannot be found before the route.
+
+Trial e17 ran ``make top-eco`` of commit b3a3a63 (register room, the
+flavour ECO's slew round with the SDC and SPEF read again after it) at
+eight threads on the seventeenth run's routed database. Its repair stage
+split two nets with five buffers (``net6486`` in four groups, the fill
+decoder's ``weight_half`` register net ``_05209_`` behind one) and touched
+1,673 nets. The detailed route stopped on the same scan input without
+access in its third pass (DRT-1231) and, started again with that pin's net
+freed, counted 12,902, 824, 571, 103, 26 and 0 violations in 1,796 s. The
+flavour ECO after it:
+
+.. code-block:: text
+
+   [INFO FLW-0944] ECO before: setup -186.4 ps, hold -12.7 ps, 158 slew violations.
+   [INFO FLW-0803] ECO slew: 46 nets over 320 ps at a load; 18 drivers made faster and kept, 28 left as they were.
+   [INFO FLW-0944] ECO after slew flavours: setup -186.4 ps, hold -12.7 ps, 136 slew violations.
+   [INFO FLW-0944] ECO after: setup -118.3 ps, hold -5.4 ps, 120 slew violations.
+
+Sign-off (``signoff run``, not recorded) read SIGNOFF FAIL: routing passes
+(its pending row, written for trial e9, now fails as stale), slack and
+electrical open, goals open (the misstated die-area limit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - trial e9
+     - trial e17
+   * - setup at SS
+     - -0.065 ps, 1 endpoint
+     - -119.0 ps, 32 endpoints (``fill_valid`` into the first weight
+       gate's enable, through the ``weight_half`` split); TT -14.7 ps
+   * - hold at SS / TT / FF
+     - +4.3 / +3.8 / -0.4 ps
+     - -2.6 / -3.5 / -5.2 ps (``fill_data[386]`` into
+       ``g_weight_stage[0].stage[386]``; FF 2 endpoints)
+   * - port-register skew at SS / TT / FF
+     - 44.2 / 41.0 / 45.9 ps
+     - 44.2 / 41.3 / 46.1 ps
+   * - slew over 320 ps at SS / TT / FF
+     - 168 / 59 / 54 pins
+     - 120 / 74 / 79 pins
+   * - router violations
+     - 2 (spacing)
+     - 0
+   * - LVS, deck, static drop
+     - pass, pass, 2.07%
+     - pass, pass, 2.07% (VSS; VDD 1.91%)
+
+Of the 120 slew pins at SS, 80 are on the ``weight_half`` split's net (its
+buffer, made BUFx4f SLVT by the repairs, drives 15 sinks from x = 22 to
+146 um), 31 on INVx1 drivers of ``res_data`` port buffers (``_12595_``,
+whose net e9 did not list, at 610 ps: its route changed with the shifted
+cells around it), and 9 on the psum buffer's read registers that found no
+room. The load-enable net ``net6486`` and the 73 INVx1 pins of e9 are gone
+but for those 31. The split of a register's net of 15 sinks into one group
+only added a stage and cost the setup; the repair stage now splits only
+nets of more than 16 sinks not driven by a register (commit 41e21e7,
+trial e18).
+
+Trial e18 ran ``make top-eco`` of commit 39019dc (splits only of nets of
+more than 16 sinks not driven by a register) at eight threads; its first
+start stopped on a script error in the split's register test and was
+started again. Its repair stage split ``net6486`` alone (four BUFx2), gave
+2 of 5 resized registers room, and read setup -4.2 ps, hold +5.7 / +0.5 ps
+at SS / FF and no slew miss before its route. The detailed route stopped on
+the same scan input in its third pass and, started again, counted 14,187,
+929, 643, 60, 6, 6 and 0 violations in 1,943 s. The flavour ECO after it:
+
+.. code-block:: text
+
+   [INFO FLW-0944] ECO before: setup -178.1 ps, hold -13.4 ps, 97 slew violations.
+   [INFO FLW-0803] ECO slew: 43 nets over 320 ps at a load; 12 drivers made faster and kept, 31 left as they were.
+   [INFO FLW-0944] ECO after: setup -130.6 ps, hold -6.0 ps, 64 slew violations.
+
+Sign-off (``signoff run --record`` from the repository, figures in
+``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - trial e9
+     - trial e18
+   * - setup at SS
+     - -0.065 ps, 1 endpoint
+     - -130.6 ps, 5 endpoints (TNS -390.3 ps); output setup -65.0 ps on
+       ``fill_ready``; TT -8.6 ps
+   * - hold at SS / TT / FF
+     - +4.3 / +3.8 / -0.4 ps
+     - -3.4 / -4.2 / -6.6 ps (``fill_data[386]`` into
+       ``g_weight_stage[0].stage[386]``)
+   * - slew over 320 ps at SS / TT / FF
+     - 168 / 59 / 54 pins
+     - 64 / 37 / 26 pins
+   * - router violations
+     - 2 (spacing)
+     - 0
+   * - LVS, deck, static drop, port-register skew
+     - pass
+     - pass
+
+Routing is clean and the slew misses fell by 104 pins at SS, but setup
+lost 130 ps on five fill decoder endpoints. The worst path runs from
+``u_fill_decoder.weight_half`` through its buffers to the AO21x1
+``_15560_``, which drives its net to the base run's hold cell
+``hold9436`` at ``u_weight_buffer.east_write[38]``: 555 ps of slew at the
+hold cell's input and 241 ps through it. Next are ``fill_valid`` into the
+weight gates' enables, through the SLVT input buffer ``input1281`` that
+drives 113 um from the west edge and an AND3 that the repair sized from x2
+to x4 (206 ps at SS), and the ``fill_ready`` output, whose BUFx3
+``place6749`` drives 113 um to its port buffer (850 ps of slew). The
+repair stage read setup -4.2 ps and no slew miss before its route, so
+these nets came out of the route slower than their estimate; which of the
+stage's changes (cells shifted for room and their nets routed again, the
+3 ps setup margin of the setup repair, the sizings) moved them was not
+isolated. Trial e9, from trial e8's global-route database with the
+previous stage, had met these paths; it is not a run from a clean start.

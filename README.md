@@ -88,21 +88,28 @@ port-register skew is met at every corner (44.4, 40.5 and 45.3 ps at SS,
 TT and FF against 47.15 ps; it was 57.8 ps at SS), hold misses by 4.3 ps at
 SS and 6.5 ps at FF on 2 and 6 endpoints (was 5.1 and 7.6 ps on 5 and 15),
 setup by 22.7 ps on the same one endpoint, and slew by 366 pins at SS as
-before. The routed repair ECO now sends a cell that legalization moved over
-5 um back to its place one size smaller or to its former master (design
-review H4), and runs its detailed route in a session of its own, started
-again from the global-route database after a stop on a pin without access.
-With it in the chain (`make top-eco`, `TOP_ECO_ROUTE=1`, the default again;
-trial e9) the seventeenth run's database signs off with setup -0.065 ps on
-one output, hold -0.4 ps at FF on one fill input (met at SS and TT), the
-port-register window met at every corner, 168 slew misses at SS (59 at
-TT, 54 at FF), LVS and the deck clean, but 2 router spacing violations:
-`SIGNOFF OPEN` (25 checks pass; routing, slack, electrical and goals
-open), with every failing check in `signoff/pending`, which describes
-this result, and its figures recorded in runs/signoff.csv. A step that routes the nets named in such
-violations again (`flow/top/eco_route_fix.tcl`) and a 3 ps setup margin in
-the flavour ECO followed; run on that database (trial e10), the step came
-back to the same two violations (runs/neva_mac_eco.rst).
+before. The routed repair ECO sends a cell that legalization moved over
+5 um back to its place (design review H4), and runs its detailed route in
+a session of its own, started again from the global-route database after a
+stop on a pin without access. With it in the chain (trial e9, run from an
+earlier trial's global-route database) the seventeenth run's database
+signed off with setup -0.065 ps on one output, hold -0.4 ps at FF, 168 slew
+misses at SS and 2 router spacing violations. Since commit e3761b2 the
+repair stage makes room for a resized or new cell by shifting the cells
+beside it in its row, splits the result buffer's load-enable net, sizes
+registers whose nets reach over 40 um, and the flavour ECO makes the
+drivers of nets over the slew limit their fastest flavour where that meets
+it (runs/neva_mac_eco.rst, Room in the row). `make top-eco` of commit
+39019dc on the seventeenth run's database (trial e18, eight threads, from
+a clean start of the stage) routes without a violation and leaves 64 slew
+misses at SS (37 at TT, 26 at FF), but setup misses by 130.6 ps at SS on
+five fill decoder endpoints, output setup by 65.0 ps on `fill_ready`, and
+hold by 3.4 / 4.2 / 6.6 ps at SS / TT / FF on one fill input:
+`SIGNOFF OPEN` (26 checks pass, routing among them; slack, electrical and
+goals open), every miss in `signoff/pending`, and its figures recorded in
+runs/signoff.csv. The stage read setup -4.2 ps before its route; the nets
+on those paths came out of the route slower than their estimate, and which
+of the stage's changes moved them is not isolated yet.
 None of these is a clean-checkout run or part of the release.
 
 ## Targets and results
@@ -117,17 +124,17 @@ otherwise.
 | throughput | <= 272 cycles per block | 272 | bench `workload`, signoff `bench` |
 | tile cells (ROWS = 4) | about 22,000 | 22,289 after synthesis | tile sign-off |
 | tile utilization | 58% | 58.0% (scan netlist over core), 61.4% routed | tile sign-off |
-| SLVT share | <= 28% of cells | tile 0.3% (72 of 23,593 cells), top 3.3% (787 of 23,786); top 4.22% (1,020 of 24,192) on trial e5c, 4.25% (1,049 of 24,663) on trial e9 | `make slvt-share` |
+| SLVT share | <= 28% of cells | tile 0.3% (72 of 23,593 cells), top 3.3% (787 of 23,786); top 4.22% (1,020 of 24,192) on trial e5c, 4.25% (1,049 of 24,663) on trial e9, 4.24% (1,046 of 24,669) on trial e18 | `make slvt-share` |
 | static IR drop, tile share | <= 0.8% | 0.41% | tile sign-off |
 | sliced registers on slot | >= 95% | 99.7% (1,420 of 1,424, routed tile) | `make tile-slice-report` |
 | tile DRC / LVS | clean | 0 violations / pass | tile sign-off |
 | tile power (workload, TT) | none | 11.3 mW | tile sign-off |
 | top global route overflow | 0 | 8 gcells after 10 rounds, left to the detailed router; 0 since commit a9ec12a (trial) | runs/neva_mac_route.rst |
-| top DRC / LVS | clean | 40 router violations and 5 LVS shorts in the west row channel, 4 deck markers at them; 13 router violations since commit a9ec12a (trial); no violation, LVS and deck clean in the seventeenth routed run; 2 spacing violations, LVS and deck clean, with the repair ECO on it (trial e9) | runs/neva_mac_route.rst, runs/neva_mac_eco.rst |
+| top DRC / LVS | clean | 40 router violations and 5 LVS shorts in the west row channel, 4 deck markers at them; 13 router violations since commit a9ec12a (trial); no violation, LVS and deck clean in the seventeenth routed run; 2 spacing violations, LVS and deck clean, with the repair ECO on it (trial e9); no violation, LVS and deck clean with `make top-eco` of commit 39019dc (trial e18) | runs/neva_mac_route.rst, runs/neva_mac_eco.rst |
 | static IR drop, top share | <= 2.2% | VDD 1.91%; VDD 1.91% and VSS 2.07% in the seventeenth routed run | top sign-off |
 | top power (workload, TT) | none | 198.8 mW | top sign-off |
-| flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS. Seventeenth routed run: setup +76.7 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -41.2 ps, hold -52.4 ps at SS, -12.1 ps at FF). Trial e5c: setup +76.4 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -22.7 ps, hold -10.6 ps at SS, -9.9 ps at FF). Trial e9: setup +76.0 ps into the tiles (SS), hold +40.4 ps into and +16.4 ps out of them (FF); top-level port paths fail (setup -5.6 ps, hold -2.2 ps at SS, -4.0 ps at FF) | `make flat-timing` |
-| scan flush | every chain | tile 2 chains, top 16 chains (2,408 shift cycles), 0 mismatches; top again on trials e5c and e9, 0 mismatches | `make scan-flush` |
+| flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS. Seventeenth routed run: setup +76.7 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -41.2 ps, hold -52.4 ps at SS, -12.1 ps at FF). Trial e5c: setup +76.4 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -22.7 ps, hold -10.6 ps at SS, -9.9 ps at FF). Trial e9: setup +76.0 ps into the tiles (SS), hold +40.4 ps into and +16.4 ps out of them (FF); top-level port paths fail (setup -5.6 ps, hold -2.2 ps at SS, -4.0 ps at FF). Trial e18: setup +78.2 ps into the tiles (SS), hold +40.0 ps into and +16.8 ps out of them (FF); top-level paths fail (setup -130.6 ps, hold -10.1 ps at SS, -9.5 ps at FF) | `make flat-timing` |
+| scan flush | every chain | tile 2 chains, top 16 chains (2,408 shift cycles), 0 mismatches; top again on trials e5c, e9 and e18, 0 mismatches | `make scan-flush` |
 | mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 (four of the tile's control mutants only by the tile's own bench) | signoff `mutants` |
 | `make signoff` from a clean checkout | every level signed off | release run: tile SIGNOFF PASS, top SIGNOFF FAIL | runs/make_signoff.rst |
 | RTL coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | signoff `coverage` |
@@ -185,19 +192,25 @@ Other targets:
 Every item that is not met stands in `signoff/pending` or `tb/pending` with
 its figure and reason. The larger ones:
 
-- The top misses timing after routing, by less than a picosecond. With the
-  repair ECO on the seventeenth routed run (trial e9), setup misses by
-  0.065 ps on the `res_data[141]` output, which the flavour ECO read at
-  +0.1 ps (its setup margin is 3 ps since), and hold by 0.4 ps at FF on one
-  fill input into its weight staging register, behind a single input
-  buffer. The flavour ECO alone (trial e5c) leaves setup at -22.7 ps on
-  `u_fill_decoder.weight_half` into a weight buffer write register, whose
-  weak BUFx2 only the repair ECO sizes, and hold at -6.5 ps at FF.
-- Slew: 168 pins over 320 ps at SS with the repair ECO (trial e9): 73 on
-  the INVx1 drivers from the result buffer's registers to their `res_data`
-  port buffers and 64 on its load-enable net, whose larger sizes found no
-  room within 5 um in the west column channel, 27 on nets driven straight
-  by registers. 366 pins over 320 ps at SS in the seventeenth run (459 before the
+- The top misses timing after routing. With `make top-eco` of commit
+  39019dc on the seventeenth routed run (trial e18), setup misses by
+  130.6 ps at SS on five fill decoder endpoints (`weight_half` through the
+  AO21x1 `_15560_` and its long net into the hold cell at
+  `east_write[38]`; `fill_valid` from its input buffer 113 um away into the
+  weight gates' enables), output setup by 65.0 ps on `fill_ready`, whose
+  BUFx3 drives 113 um to its port buffer, and hold by up to 6.6 ps at FF on
+  `fill_data[386]` into its weight staging register (design review K4,
+  K6). The repair stage read -4.2 ps before its route (design review R8).
+  The previous chain, run from an earlier trial's global-route database
+  (trial e9), missed setup by 0.065 ps and hold by 0.4 ps at FF.
+- Slew: 64 pins over 320 ps at SS with `make top-eco` (trial e18; 168 in
+  trial e9): 31 on INVx1 drivers from the result buffer's registers to
+  their `res_data` port buffers that kept their size, 19 on `fill_ready`'s
+  net, 12 on the psum buffer's read registers in the spine, which found no
+  room for a larger size, and 2 on the AO21x1 net above. The repair stage
+  now makes room in the row for larger sizes, which took the INVx1 pins
+  from 73 to 31, and splits the load-enable net (64 pins in trial e9).
+  366 pins over 320 ps at SS in the seventeenth run (459 before the
   split). Read with the flow's own extraction, about half of the pins over
   lie on nets of two to four sinks in and beside the west column channel:
   the result buffer's registers drive their own 55 um of wire to their
@@ -225,11 +238,11 @@ its figure and reason. The larger ones:
   branch of its own for the channel's far leaves (by hand at the tree
   stage) and the root nets' double spacing put back (eighteenth run) each
   did worse; the flavour step mends it on the routed database instead.
-- Routing: the repair ECO's route ends with 2 spacing violations on the
-  seventeenth run's database (trial e9), in the west column channel and at
-  tile 1's edge; routing their nets again (trial e10) brought them back
-  at the same places, since they come from a pin beside a VSS stripe and a
-  tile pin at the tile's edge.
+- Routing: `make top-eco` routes without a violation (trials e17 and e18,
+  0 after six and seven passes); its detailed route stops once on the scan
+  input `u_act_buffer.data[10]/SI` without access (DRT-1231) and starts
+  again from the global-route database, which costs about 20 minutes. The
+  previous chain left 2 spacing violations (trial e9).
   With twenty router passes the main flow routes without a
   violation (seventeenth run); the tenth and fourteenth runs, capped at
   eight passes, left 13 violations and 1 LVS short in the west column
