@@ -1126,8 +1126,12 @@ and by reading the scripts.
        the route and the flavour ECO sign-off read -130.6 ps on five fill
        decoder endpoints and 64 slew pins, on nets of 100 um and more
        (``_15560_`` into ``hold9436``, ``fill_valid``'s input buffer,
-       ``fill_ready``'s BUFx3). Trial e9, with the previous stage, met
-       them; which change moved them (shifted cells and their nets routed
-       again, the 3 ps setup margin, the sizings) is not isolated.
-     - Open: the next trial times the routed result of each change
-       against e9 on those paths.
+       ``fill_ready``'s BUFx3). On the worst path the AO21x1 ``_15560_``
+       stands 0.6 um from its place in e9 (a row up), so it was a changed
+       cell and its net was routed again: the net loads it with 40.9 fF
+       against 18.1 fF in e9, and the wire to the hold cell takes 112.2 ps
+       against 14.7 ps (probes on both final databases with their SPEF).
+       The stage estimates such a net from placement (H6), which does not
+       see a detour of the route.
+     - Open: a changed cell on a long net should keep its place, or the
+       stage should time its nets after the route and repair again.

@@ -768,8 +768,10 @@ drives 113 um from the west edge and an AND3 that the repair sized from x2
 to x4 (206 ps at SS), and the ``fill_ready`` output, whose BUFx3
 ``place6749`` drives 113 um to its port buffer (850 ps of slew). The
 repair stage read setup -4.2 ps and no slew miss before its route, so
-these nets came out of the route slower than their estimate; which of the
-stage's changes (cells shifted for room and their nets routed again, the
-3 ps setup margin of the setup repair, the sizings) moved them was not
-isolated. Trial e9, from trial e8's global-route database with the
+these nets came out of the route slower than their estimate. On the worst
+path the AO21x1 ``_15560_`` stands 0.6 um from its place in e9 (a row up),
+so its net was routed again, and it now loads the cell with 40.9 fF
+against 18.1 fF in e9; the wire to ``hold9436`` takes 112.2 ps against
+14.7 ps (probes of that endpoint on both final databases with their SPEF).
+Which of the stage's changes moved the other two nets was not isolated. Trial e9, from trial e8's global-route database with the
 previous stage, had met these paths; it is not a run from a clean start.
