@@ -76,8 +76,9 @@ the result buffer was legalized 81.5 um away), and the tree's non-default
 rules put back after the repair on global routes with a 15% slew margin
 (eighteenth routed run: setup -16.6 ps, but port-register skew 74.2 ps and
 2 router violations). Both global-route changes are out again, so the
-current flow routes the top as commit 61534d0 did; `make top-eco` runs the
-threshold-voltage ECO alone by default.
+current flow routes the top as commit 61534d0 did; `make top-eco` then ran
+the threshold-voltage ECO alone by default (the repair ECO is in its chain
+again since, below).
 
 Since commit a1a9b04 that ECO first changes the flavour of clock tree
 cells above port registers outside the window (`flow/top/clock_flavours.tcl`;
