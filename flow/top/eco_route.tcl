@@ -114,6 +114,21 @@ source $::env(TOP_FLOW)/pre_global_route.tcl
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
+# The guides of every signal net as the full route left them, for the check after the
+# incremental route (GUIDES OF THE REROUTED NETS, below).
+set ::eco_old_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  dict set ::eco_old_guides [$net getName] $guides
+}
 ::flow_global_route -start_incremental -allow_congestion
 # The first detailed_placement moves nothing: it sets up the legalizer (see grt_repair.tcl).
 detailed_placement
@@ -318,13 +333,39 @@ eco_route_report "after setup repair"
 
 # PLACEMENT OF THE CHANGED CELLS
 # Cells that kept their master and place are held; only new and resized cells are legalized.
+# A cell that the repair gave another flavour of the same cell (SLVT, LVT, RVT: same footprint
+# and pins) at its place counts as unchanged too, so that it is held and its nets keep their
+# wires. In trial e18 such cells were legalized and rerouted with the resized ones: the AO21x1
+# _15560_ (RVT to SLVT) was moved two rows, and its net, 68 um on M6 before, came back from
+# the router 210 um long over M2 to M7 (40.9 fF instead of 18.1 fF); the fill_ready output's
+# BUFx3 and BUFx2 (LVT to SLVT, in place) had their 137 um net routed again at 457 um. The
+# setup misses of e18 (-130.6 ps and -65.0 ps) are on these nets (design review R8).
+proc eco_flavour_stem {name} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $name {} stem
+  return $stem
+}
 set changed {}
 set held {}
+set flavoured 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set same 0
   if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
       && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+    set master0 [lindex [dict get $before $name] 0]
+    set master1 [[$inst getMaster] getName]
+    if {$master0 eq $master1} {
+      set same 1
+    } elseif {[string match *_ASAP7_75t_* $master1]
+        && [eco_flavour_stem $master0] eq [eco_flavour_stem $master1]
+        && [[[ord::get_db] findMaster $master0] getWidth] == [[$inst getMaster] getWidth]} {
+      set same 1
+      incr flavoured
+      # The guard and the send-back below take the flavour as the cell's own.
+      dict set before $name [lreplace [dict get $before $name] 0 0 $master1]
+    }
+  }
+  if {$same} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
@@ -334,6 +375,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 926 "ECO: [llength $changed] new or changed cells."
+utl::info FLW 811 "ECO: $flavoured cells given another flavour at their place, held with their wires."
 # Where the repair put its new cells (hold cells at their loads, split buffers at their groups'
 # centres), before legalization.
 set ::eco_new_places [dict create]
@@ -739,6 +781,90 @@ utl::info FLW 927 "ECO: [dict size $touched] nets touched; the wires of $destroy
 ::flow_global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_eco_route_congestion.rpt
 utl::info FLW 928 "ECO: global route done after [expr {[clock seconds] - $::eco_start}] s."
+
+# GUIDES OF THE REROUTED NETS
+# The full route left the global router's grid over capacity in the west half (see
+# pre_global_route.tcl), so the incremental route takes a net that it routes again round the
+# full edges: in trial e18, 212 of the 741 nets it routed again came out more than 25% plus
+# 10 um longer than before and 103 over 100 um longer, and the detailed router followed those
+# guides (the fill_ready output's net: 137 um of wire before, 458 um after, out to the die's
+# south edge on M7).
+# The net's own wire is gone, so the tracks of its former route are free for the detailed
+# router: a net whose new guides are longer than ECO_GUIDE_GROWTH percent plus
+# ECO_GUIDE_SLACK_UM over its former ones gets its former guides back, when every pin of it
+# lies within ECO_GUIDE_PIN_UM of them (a pin that moved a little is joined to them by the
+# detailed router's guide patching).
+proc eco_guide_length {boxes} {
+  set length 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+  }
+  return $length
+}
+proc eco_pins_near_guides {net guides reach} {
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set near 0
+    foreach guide $guides {
+      lassign [lrange $guide 2 5] x0 y0 x1 y1
+      set dx [expr {max(0, $x0 - $px, $px - $x1)}]
+      set dy [expr {max(0, $y0 - $py, $py - $y1)}]
+      if {$dx + $dy <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} { return 0 }
+  }
+  return 1
+}
+set tech [[ord::get_db] getTech]
+set growth [expr {1.0 + $::env(ECO_GUIDE_GROWTH) / 100.0}]
+set guide_slack [expr {$::env(ECO_GUIDE_SLACK_UM) * $dbu}]
+set pin_reach [expr {$::env(ECO_GUIDE_PIN_UM) * $dbu}]
+set longer 0
+set restored 0
+set restored_growth 0
+set kept_far {}
+dict for {name net} $touched {
+  if {![dict exists $::eco_old_guides $name]} continue
+  set old [dict get $::eco_old_guides $name]
+  if {![llength $old]} continue
+  set old_length [eco_guide_length [lmap guide $old {lrange $guide 2 5}]]
+  set new_length [eco_guide_length [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]]
+  if {$new_length <= $growth * $old_length + $guide_slack} continue
+  incr longer
+  if {![eco_pins_near_guides $net $old $pin_reach]} {
+    lappend kept_far $name
+    continue
+  }
+  $net clearGuides
+  foreach guide $old {
+    lassign $guide layer via x0 y0 x1 y1 congested term jumper
+    # Every guide of the full route names a via layer (its own layer where it has no via).
+    if {$via eq ""} { set via $layer }
+    set created [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+      [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $created setIsConnectedToTerm $term
+    $created setIsJumper $jumper
+  }
+  incr restored
+  set restored_growth [expr {$restored_growth + ($new_length - $old_length) / double($dbu)}]
+}
+utl::info FLW 812 [format "ECO: %d rerouted nets came out over %s%% plus %s um longer in the\
+  incremental route; %d got their former guides back (%.0f um of guides in all), %d kept the\
+  new ones, a pin being over %s um from the former: %s" $longer $::env(ECO_GUIDE_GROWTH) \
+  $::env(ECO_GUIDE_SLACK_UM) $restored $restored_growth [llength $kept_far] \
+  $::env(ECO_GUIDE_PIN_UM) [lrange $kept_far 0 19]]
 
 # The detailed route runs in a session of its own (eco_route_drt.tcl), from this database.
 write_db $::env(RESULTS_DIR)/5_1_eco_route_grt.odb
