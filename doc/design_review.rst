@@ -1132,6 +1132,28 @@ and by reading the scripts.
        against 18.1 fF in e9, and the wire to the hold cell takes 112.2 ps
        against 14.7 ps (probes on both final databases with their SPEF).
        The stage estimates such a net from placement (H6), which does not
-       see a detour of the route.
-     - Open: a changed cell on a long net should keep its place, or the
-       stage should time its nets after the route and repair again.
+       see a detour of the route. The cause of the detours, found by
+       comparing each net's routed length and global-route guides in the
+       base database and in e18's: the incremental global route, starting
+       from a grid that the full route had left over capacity in the west
+       half, took 212 of the 741 nets it routed again more than 25% plus
+       10 um longer (103 over 100 um, out over M7 to the die's south edge),
+       and ``_15560_``, made SLVT only, had been legalized with the resized
+       cells.
+     - Fixed in commit 3b52bcb: a cell that only changed flavour at its
+       place is held with its wires, and a rerouted net whose new guides
+       exceed its former ones by over 25% plus 10 um gets the former guides
+       back where its pins lie within 6 um of them. Trial e19: 159 nets got
+       their former guides back, no net grew by more than 21.3 um in the
+       route, and sign-off read setup -6.2 ps on two endpoints and 12 slew
+       pins. A second repair pass on the routed database (trial e20) did
+       worse (R9).
+   * - R9
+     - A second pass of the repair stage, on trial e19's routed database
+       and its extraction, sized ``place6523`` from BUFx4 to BUFx6f among
+       21 slew sizings and split ``net6524`` behind three BUFx2; after its
+       route 37 sinks of ``place6523``'s net read up to 360 ps and setup
+       went from -4.4 to -10.3 ps by the flavour ECO's count (trial e20).
+       Why the larger driver left the slower net was not isolated.
+     - Open: ``make top-eco`` runs one pass by default; the second stays
+       behind ``TOP_ECO_PASSES=2``.

@@ -118,6 +118,20 @@ variant's fill, reports and GDS. ``make top-eco`` runs four scripts in turn:
 4. ``flow/top/eco_vt.tcl``, the threshold-voltage ECO, on the repaired
    database and its SPEF.
 
+Steps 1 to 3 run ``TOP_ECO_PASSES`` times (once by default): the first
+pass reads the base variant's routed database (``5_0_routed``) and writes
+``5_1_eco_route``; a second reads that and its extraction and writes
+``5_2_eco_route``, so that its repair sees the wires the first route laid.
+The first pass's logs keep their names; the second's end in ``_pass2``.
+``TOP_ECO_FIRST_PASS=2`` starts from a first pass left in the same work
+folder. The second pass's trial (e20, on trial e19's first pass) lost:
+it split ``net6524`` (34 sinks) behind three BUFx2 and sized drivers
+there, after which 37 sinks of the neighbouring ``net6522``, whose driver
+went from BUFx4 to BUFx6f, read up to 360 ps, and setup went from -4.4 to
+-10.3 ps by the flavour ECO's count (record "neva_mac ECO on the routed
+top"; the cause of the slower select net was not isolated), so one pass
+is the default.
+
 With ``TOP_ECO_ROUTE=0`` the threshold-voltage ECO runs alone on the base
 variant's routed database and final SPEF. The ECO runs at eight threads
 (``TOP_ECO_CORES``), since its routes repeat exactly only at one thread
@@ -125,9 +139,12 @@ count. On the seventeenth run's database the flavour ECO alone (trial e5c)
 left setup at -22.7 ps and 366 slew misses at SS with a clean route; the
 chain before room was made in the rows (trial e9, from an earlier trial's
 global-route database) left -0.065 ps, 168 misses and two router spacing
-violations; the chain as it stands (trial e18, commit 39019dc) routes
-clean and leaves 64 misses, but setup at -130.6 ps on five fill decoder
-endpoints (record "neva_mac ECO on the routed top"; design review R8).
+violations; the chain of commit 39019dc (trial e18) routed clean with 64
+misses but lost setup, -130.6 ps, on nets that its incremental route took
+round the full grid (design review R8); the chain as it stands (trial
+e19, commit 3b52bcb, one pass) routes clean and leaves setup -6.2 ps on
+two clock-gate enables, hold -7.0 ps at FF on one input and 12 slew
+misses at SS (record "neva_mac ECO on the routed top").
 
 ``flow/top/eco_route.tcl``:
 
@@ -162,7 +179,11 @@ endpoints (record "neva_mac ECO on the routed top"; design review R8).
 * hold repair (10 ps margin, at most 2% more buffers), each new chain moved
   to its loads; setup repair by sizing and flavour only (0 ps margin), with
   no buffering, buffer removal, pin swap or cloning
-* only new and changed cells are legalized, every other cell held; a
+* only new and changed cells are legalized, every other cell held; a cell
+  that the repair only gave another flavour of the same cell at its place
+  counts as unchanged, so that it is held and its nets keep their wires
+  (in trial e18 the AO21x1 ``_15560_``, made SLVT, was legalized two rows
+  away and its 68 um net came back from the router 210 um long); a
   resized register first gets room at its place, by shifting the cells
   beside it in its row (below); a resized cell that legalization moves more
   than 5 um goes back to its place with room made the same way, or else one
@@ -180,7 +201,19 @@ endpoints (record "neva_mac ECO on the routed top"; design review R8).
   gap within 5 um and went back to its former master (13 cells in trial
   e12, 2 with room made in trial e15); the
   wires of each net on a changed cell are destroyed, the incremental route
-  ends, and the detailed router routes those nets with the flow's router
+  ends, and its guides are checked against the full route's: the full
+  route left the router's grid over capacity in the west half, so the
+  incremental route takes the nets it routes again round the full edges
+  (trial e18: 212 of the 741 nets it routed again came out more than 25%
+  plus 10 um longer, 103 of them over 100 um longer, and the detailed
+  router followed them; the fill_ready output's net went from 137 to
+  458 um of wire, out to the die's south edge on M7, probes on the base and
+  e18 databases). A net whose new guides are more than 25% plus 10 um
+  longer than its former ones (``ECO_GUIDE_GROWTH``,
+  ``ECO_GUIDE_SLACK_UM``) gets the former guides back, if each of its pins
+  lies within 6 um of them (``ECO_GUIDE_PIN_UM``); its own wire is gone,
+  so its former tracks are free, and the detailed router joins a pin that
+  moved a little to the guides. Then the detailed router routes those nets with the flow's router
   settings and seed, keeping every other net's wires; the detailed route
   runs in a session of its own (``flow/top/eco_route_drt.tcl``) from the
   global-route database, and where it stops on a pin without access

@@ -68,6 +68,14 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/neva_mac/eco
 TOP_ECO ?= 1
 TOP_FINAL_RESULTS := $(if $(filter 1,$(TOP_ECO)),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
 TOP_ECO_ROUTE ?= 1
+# With TOP_ECO_PASSES=2 the repair ECO runs again on its own routed database and its
+# extraction, to mend what its route changed (design review R8). Its trial (e20, the second
+# pass on trial e19's first) lost: setup -4.4 -> -10.3 ps and 12 -> 50 slew pins at SS by the
+# flavour ECO's count, 37 of them on a select net whose driver it had sized (record "neva_mac
+# ECO on the routed top"), so one pass is the default. TOP_ECO_FIRST_PASS > 1
+# starts from the routed database of the pass before it, left in the same work folder.
+TOP_ECO_PASSES ?= 1
+TOP_ECO_FIRST_PASS ?= 1
 # The repair ECO's routes repeat exactly only at one thread count; its trials ran at eight.
 TOP_ECO_CORES ?= 8
 TOP_ECO_VARS = NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco ECO_HOLD_MARGIN_PS=5 ECO_SETUP_MARGIN_PS=3 ECO_HOLD_GUARD_PS=10 \
@@ -75,7 +83,7 @@ TOP_ECO_VARS = NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco ECO_HOLD_MARGIN_PS=5 
 	ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=10 ECO_MAX_BUFFER_PERCENT=2 ECO_MAX_MOVE_UM=5 ECO_ROUTE_HOLD_MARGIN_PS=10 ECO_SIZE_REGISTERS=0 ECO_WIRE_CAP_SCALE=$(TOP_ECO_WIRE_CAP_SCALE) \
 	ECO_SPLIT_FANOUT=16 ECO_SPLIT_CELL=BUFx2_ASAP7_75t_L ECO_ROOM_MAX_PUSH=10 ECO_REGISTER_REACH_UM=40 ECO_NEW_REACH_UM=15 \
 	ECO_GUIDE_GROWTH=25 ECO_GUIDE_SLACK_UM=10 ECO_GUIDE_PIN_UM=6 \
-	ECO_VT_INPUT=$(if $(filter 1,$(TOP_ECO_ROUTE)),5_1_eco_route,5_0_routed)
+	ECO_VT_INPUT=$(if $(filter 1,$(TOP_ECO_ROUTE)),5_$(TOP_ECO_PASSES)_eco_route,5_0_routed)
 # Routed wire capacitance of this design against the platform's estimate for the same length
 # (record "neva_mac ECO on the routed top", wire capacitance).
 TOP_ECO_WIRE_CAP_SCALE ?= 1.15
@@ -88,17 +96,26 @@ top-eco: ## neva_mac: repair and reroute touched nets, swap cell flavours, on th
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_0_routed.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/5_0_routed.spef
 ifeq ($(TOP_ECO_ROUTE),1)
-	$(TOP_ORFS) $(TOP_ECO_VARS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	rm -f $(TOP_ECO_RESULTS)/5_1_eco_route_free.txt
+	@# Pass n reads 5_<n-1>_eco_route (5_0_routed for the first) with its SPEF and writes
+	@# 5_<n>_eco_route and its SPEF; the first pass's logs keep their names.
 	@# A stop on a pin without access (DRT-1231) lists the pin; the route starts again, at most four times.
-	for try in 1 2 3 4; do \
-	  if $(TOP_ORFS) $(TOP_ECO_VARS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_drt.tcl \
-	      RUN_LOG_NAME_STEM=5_4_eco_route_drt_$$try; then break; fi; \
-	  grep -q 'FLW-0900' $(TOP_WORK)/logs/asap7/neva_mac/eco/5_4_eco_route_drt_$$try.log || exit 1; \
-	  [ $$try -lt 4 ] || exit 1; \
+	set -e; for pass in $$(seq $(TOP_ECO_FIRST_PASS) $(TOP_ECO_PASSES)); do \
+	  input=5_$$((pass - 1))_eco_route; [ $$pass -gt 1 ] || input=5_0_routed; \
+	  output=5_$${pass}_eco_route; \
+	  stem=5_4_eco_route; [ $$pass -eq 1 ] || stem=5_4_eco_route_pass$$pass; \
+	  vars="ECO_ROUTE_INPUT=$$input ECO_ROUTE_OUTPUT=$$output"; \
+	  $(TOP_ORFS) $(TOP_ECO_VARS) $$vars run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=$$stem; \
+	  rm -f $(TOP_ECO_RESULTS)/$${output}_free.txt; \
+	  for try in 1 2 3 4; do \
+	    if $(TOP_ORFS) $(TOP_ECO_VARS) $$vars run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route_drt.tcl \
+	        RUN_LOG_NAME_STEM=$${stem}_drt_$$try; then break; fi; \
+	    grep -q 'FLW-0900' $(TOP_WORK)/logs/asap7/neva_mac/eco/$${stem}_drt_$$try.log || exit 1; \
+	    [ $$try -lt 4 ] || exit 1; \
+	  done; \
+	  extract=5_4_eco_extract; [ $$pass -eq 1 ] || extract=5_4_eco_extract_pass$$pass; \
+	  $(TOP_ORFS) $(TOP_ECO_VARS) ECO_EXTRACT_INPUT=$$output run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=$$extract; \
 	done
-	$(TOP_ORFS) $(TOP_ECO_VARS) ECO_EXTRACT_INPUT=5_1_eco_route run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_extract
 endif
 	$(TOP_ORFS) $(TOP_ECO_VARS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
 	$(TOP_ORFS) $(TOP_ECO_VARS) do-finish do-gds

@@ -531,12 +531,32 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 0
      - 64,012
      - neva_mac_eco.rst
-   * - top, ``make top-eco`` of commit 39019dc, trial e18, 8 threads; routed picture, figures recorded in signoff.csv
+   * - top, ``make top-eco`` of commit 39019dc, trial e18, 8 threads
      - neva_mac
      - sign-off (see the record; slack, electrical, goals open)
      - -130.6
      - -390.3
      - -6.6 (-3.4 at SS)
+     - n/a
+     - 0
+     - 64,012
+     - neva_mac_eco.rst
+   * - top, ``make top-eco`` of commit 3b52bcb (former guides for rerouted nets), trial e19, 8 threads; routed picture, figures recorded in signoff.csv
+     - neva_mac
+     - sign-off (see the record; slack, electrical, goals open)
+     - -6.2
+     - -9.5
+     - -7.0 (-5.4 at SS)
+     - n/a
+     - 0
+     - 64,012
+     - neva_mac_eco.rst
+   * - top, second repair pass on trial e19 (``TOP_ECO_FIRST_PASS=2 TOP_ECO_PASSES=2``), trial e20, 8 threads
+     - neva_mac
+     - flavour ECO (lost against e19; see the record)
+     - -10.3 (flavour ECO's count)
+     - n/a
+     - -6.2 (flavour ECO's count)
      - n/a
      - 0
      - 64,012

@@ -775,3 +775,109 @@ against 18.1 fF in e9; the wire to ``hold9436`` takes 112.2 ps against
 14.7 ps (probes of that endpoint on both final databases with their SPEF).
 Which of the stage's changes moved the other two nets was not isolated. Trial e9, from trial e8's global-route database with the
 previous stage, had met these paths; it is not a run from a clean start.
+
+Former guides for rerouted nets: trials e19 and e20
+---------------------------------------------------
+
+What moved the nets of trial e18 was found by comparing the routed length of
+each signal net in the base database (``5_0_routed``) with e18's routed
+ECO database (a probe over both databases with the database's Python
+interface; not a project script). 78 nets were over 50 um longer. Their
+global-route guides told why: of the 741 nets that the incremental global
+route routed again, 212 came out more than 25% plus 10 um longer than their
+guides in the full route, 103 over 100 um longer, out over M7 as far as
+the die's south edge (``net6748``, the ``fill_ready`` output's net: guides
+from y = 105-111 um to y = 3-132 um; wire 137 -> 458 um). The full route
+left the global router's grid over capacity in the west half (see
+``flow/top/pre_global_route.tcl``), so the incremental route took each net
+it routed again round the full edges, and the detailed router followed
+those guides. The AO21x1 ``_15560_`` on e18's worst path had only been
+made SLVT, yet it was legalized two rows away with the resized cells and
+its 68 um net on M6 came back 210 um long over M2 to M7.
+
+Commit 3b52bcb holds such a cell in place with its wires (FLW 811) and,
+after the incremental route, gives a rerouted net its former guides back
+where its new ones are more than 25% plus 10 um longer and its pins lie
+within 6 um of the former ones (FLW 812; the detailed router joins a pin
+that moved to the guides). The net's own wire is gone, so its former
+tracks are free for the detailed router.
+
+Trial e19 ran ``make top-eco`` of commit 3b52bcb (one repair pass) on the
+seventeenth routed run at eight threads. 9 cells were held as flavour
+swaps; 166 rerouted nets came out over the growth limit, 159 got their
+former guides back (21,127 um of guides fewer), and 7 kept the new ones,
+a pin being over 6 um from the former guides. The detailed route stopped on ``u_act_buffer.data[10]/SI``
+(DRT-1231) as in e18 and, started again, counted 9,078, 1,312, 920, 162,
+49, 6, 6 and 0 violations. The same probe over e19's databases: no net
+grew by more than 21.3 um (``net983``, 124.0 -> 145.3 um), against
++320.8 um in e18. The flavour ECO after it:
+
+.. code-block:: text
+
+   [INFO FLW-0944] ECO before: setup -8.9 ps, hold -12.9 ps, 15 slew violations.
+   [INFO FLW-0944] ECO after: setup -4.4 ps, hold -6.0 ps, 12 slew violations.
+
+Sign-off of e19 (``signoff run`` on its final database, from a copy of the
+repository, so that the lock item read N/A and the record item compared
+with e18's figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - trial e18
+     - trial e19
+   * - setup at SS
+     - -130.6 ps, 5 endpoints; output ``fill_ready`` -65.0 ps; TT -8.6 ps
+     - -6.2 ps, 2 endpoints (TNS -9.5 ps), ``fill_valid`` into the weight
+       gate's and the activation gate's clock-gate enables; TT met
+   * - hold at SS / TT / FF
+     - -3.4 / -4.2 / -6.6 ps
+     - -5.4 / -5.8 / -7.0 ps, ``fill_data[386]`` into
+       ``g_weight_stage[0].stage[386]`` (no hold cell on the path; the
+       capture clock runs through the RVT ``clkbuf_3_1_0`` of design review
+       K6)
+   * - slew over 320 ps at SS / TT / FF
+     - 64 / 37 / 26 pins
+     - 12 / 6 / 4 pins, all driven by registers: the psum buffer's read
+       registers ``read_data[84]``, ``[89]``, ``[90]`` (no room for a
+       larger size in the spine, worst 543 ps at ``_13065_/A``),
+       ``weight_half``'s buffers ``place7903``, ``place7906``,
+       ``place7908``, and two scan inputs in the weight buffer
+   * - router violations
+     - 0
+     - 0
+   * - LVS, deck, static drop, port-register skew
+     - pass
+     - pass
+
+Own checks on e19's final database: SLVT share 4.14% (1,021 of 24,669
+cells; pass).
+
+Trial e20 ran the repair stage a second time on e19's routed database and
+its extraction (``make top-eco TOP_ECO_FIRST_PASS=2 TOP_ECO_PASSES=2`` of
+the working tree after commit 3b52bcb, whose first pass is e19; eight
+threads), so that the repair would read the wires of e19's route. The
+second repair started from setup -8.9 ps, hold -12.9 / -8.9 ps at SS / FF
+and 15 slew misses; it sized 21 drivers for slew, split ``net6524`` (34
+sinks) behind three BUFx2 and sized its driver ``place6525`` to BUFx24,
+inserted 13 hold cells and read setup +4.2 ps and hold +3.4 / -1.3 ps
+before its route; 7 changed cells went back to their former master in the
+guard, among them the input buffer ``input836``. No rerouted net came out
+longer than the growth limit, and the largest routed growth was 2.2 um.
+The detailed route counted 2,392, 328, 205, 47, 13, 3, 3 and 0 violations
+without a stop. The flavour ECO after it:
+
+.. code-block:: text
+
+   [INFO FLW-0944] ECO before: setup -10.3 ps, hold -12.9 ps, 53 slew violations.
+   [INFO FLW-0944] ECO after: setup -10.3 ps, hold -6.2 ps, 50 slew violations.
+
+Worse than e19 (-4.4 ps, -6.0 ps, 12 by the same count). A probe on e20's
+final database with its SPEF: 37 of the slew pins at SS are sinks of
+``net6522`` (51 pins), whose driver ``place6523`` the second pass had
+sized from BUFx4 to BUFx6f, at up to 360 ps; setup at SS is -10.3 ps from
+``fill_valid`` into the activation gate's enable through ``place6547``,
+and -0.8 ps into the weight gate's. Why the larger driver left a slower
+net was not isolated. ``make top-eco`` keeps the second pass
+(``TOP_ECO_PASSES=2``) but runs one by default.

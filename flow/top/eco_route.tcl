@@ -1,11 +1,14 @@
 # REPAIR ECO ON THE ROUTED TOP, WITH AN INCREMENTAL ROUTE
 # Repairs slew, load, hold and setup on the routed database, where the timer reads the wires
 # the detailed router laid, places only the new and resized cells, and routes only the nets
-# those cells touch. Every other net keeps its detailed route. Input: the base variant's routed
-# database and its final SPEF, copied to 5_0_routed.odb, .sdc and .spef by the make target.
-# Output: 5_1_eco_route_grt.odb and .sdc, routed globally, which eco_route_drt.tcl routes in
-# detail into 5_1_eco_route.odb and .sdc for the threshold-voltage ECO. make top-eco
-# runs this stage only with TOP_ECO_ROUTE=1 (see mk/flow_top.mk for why).
+# those cells touch. Every other net keeps its detailed route. Input: $ECO_ROUTE_INPUT.odb,
+# .sdc and .spef, in the first pass the base variant's routed database and its final SPEF,
+# copied to 5_0_routed.odb, .sdc and .spef by the make target, in a later pass the previous
+# pass's routed database and the SPEF that eco_extract.tcl wrote for it. Output:
+# ${ECO_ROUTE_OUTPUT}_grt.odb and .sdc, routed globally, which eco_route_drt.tcl routes in
+# detail into $ECO_ROUTE_OUTPUT.odb and .sdc (5_1_eco_route in the first pass, 5_2_eco_route
+# in the second) for the next pass or the threshold-voltage ECO. make top-eco runs this stage
+# only with TOP_ECO_ROUTE=1 (see mk/flow_top.mk for why), TOP_ECO_PASSES times.
 #
 # Why a routed ECO: the estimate at global route reads long wires of few sinks too well (the
 # seventeenth routed run's result buffer registers drive 55 um to their res_data port buffers
@@ -22,7 +25,9 @@
 utl::set_metrics_stage "eco_route__{}"
 set ::eco_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_0_routed.odb 5_0_routed.sdc
+set eco_input $::env(ECO_ROUTE_INPUT)
+set eco_output $::env(ECO_ROUTE_OUTPUT)
+load_design $eco_input.odb $eco_input.sdc
 source $::env(TOP_FLOW)/final_rc.tcl
 set_propagated_clock [all_clocks]
 
@@ -57,9 +62,9 @@ if {$scaled != 7} {
 utl::info FLW 923 "ECO: wire capacitance of new and changed nets estimated at $scale times the platform's."
 estimate_parasitics -placement
 
-set spef $::env(RESULTS_DIR)/5_0_routed.spef
+set spef $::env(RESULTS_DIR)/$eco_input.spef
 if {![file exists $spef]} {
-  utl::error FLW 924 "ECO: $spef is missing; the base variant's final stage writes it."
+  utl::error FLW 924 "ECO: $spef is missing; the base variant's final stage or eco_extract.tcl writes it."
 }
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
@@ -261,6 +266,7 @@ eco_route_report "after slew sizing"
 # east write registers fell to -118.3 ps. The buffers are new cells and are legalized as the
 # hold cells are.
 set split_buffers 0
+set split_index 0
 set split_nets 0
 foreach entry [eco_slew_nets $slew_target] {
   set net_name [lindex $entry 0]
@@ -302,9 +308,14 @@ foreach entry [eco_slew_nets $slew_target] {
       set sx [expr {$sx + [lindex $sink 1]}]
       set sy [expr {$sy + [lindex $sink 2]}]
     }
+    # A later pass numbers its buffers on from the earlier passes' ones.
+    while {[$block findInst ecosplit_$split_index] ne "NULL"
+           || [$block findNet ecosplitnet_$split_index] ne "NULL"} {
+      incr split_index
+    }
     insert_buffer -buffer_cell $::env(ECO_SPLIT_CELL) -load_pins $pins \
       -location [list [expr {$sx / [llength $part] / $dbu}] [expr {$sy / [llength $part] / $dbu}]] \
-      -buffer_name ecosplit_$split_buffers -net_name ecosplitnet_$split_buffers
+      -buffer_name ecosplit_$split_index -net_name ecosplitnet_$split_index
     incr split_buffers
   }
   incr split_nets
@@ -779,7 +790,7 @@ dict for {name net} $touched {
 # their wires off; the count here is of the wires that were still there.
 utl::info FLW 927 "ECO: [dict size $touched] nets touched; the wires of $destroyed of them destroyed here."
 ::flow_global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/5_1_eco_route_congestion.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/${eco_output}_congestion.rpt
 utl::info FLW 928 "ECO: global route done after [expr {[clock seconds] - $::eco_start}] s."
 
 # GUIDES OF THE REROUTED NETS
@@ -867,5 +878,5 @@ utl::info FLW 812 [format "ECO: %d rerouted nets came out over %s%% plus %s um l
   $::env(ECO_GUIDE_PIN_UM) [lrange $kept_far 0 19]]
 
 # The detailed route runs in a session of its own (eco_route_drt.tcl), from this database.
-write_db $::env(RESULTS_DIR)/5_1_eco_route_grt.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_eco_route_grt.sdc
+write_db $::env(RESULTS_DIR)/${eco_output}_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/${eco_output}_grt.sdc

@@ -1,19 +1,21 @@
 # DETAILED ROUTE OF THE REPAIR ECO
-# Routes 5_1_eco_route_grt.odb (eco_route.tcl), whose untouched nets keep their wires. A pin
+# Routes ${ECO_ROUTE_OUTPUT}_grt.odb (eco_route.tcl) into $ECO_ROUTE_OUTPUT.odb; the nets
+# that the repair did not touch keep their wires. A pin
 # whose access the changed cells took stops the detailed router (DRT-1231) on a net the repair
 # did not touch. Resumed in the same session, the route started from what the stopped one had
 # left and ended at 1,812 and about 1,700 violations (trials e7 and e8, against 1,697 after the
-# stopped route's second pass), so the stop writes the pin to 5_1_eco_route_free.txt and ends
+# stopped route's second pass), so the stop writes the pin to ${ECO_ROUTE_OUTPUT}_free.txt and ends
 # the session, and make runs this script again: each pin listed there has its net's wires
 # destroyed before the route starts from the global-route database again.
 utl::set_metrics_stage "eco_route_drt__{}"
 set ::eco_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_eco_route_grt.odb 5_1_eco_route_grt.sdc
+set eco_output $::env(ECO_ROUTE_OUTPUT)
+load_design ${eco_output}_grt.odb ${eco_output}_grt.sdc
 set block [ord::get_db_block]
 
 # NETS FREED AFTER AN EARLIER STOP
-set free_file $::env(RESULTS_DIR)/5_1_eco_route_free.txt
+set free_file $::env(RESULTS_DIR)/${eco_output}_free.txt
 set freed 0
 if {[file exists $free_file]} {
   set handle [open $free_file]
@@ -38,8 +40,8 @@ if {[file exists $free_file]} {
 
 # DETAILED ROUTE
 set drt_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_1_eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/5_1_eco_route_maze.log -or_seed $::env(OR_SEED) \
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/${eco_output}_maze.log -or_seed $::env(OR_SEED) \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} drt_error]} {
   if {![string match *DRT-1231* $drt_error] || ![file exists $drt_log]} {
     error $drt_error
@@ -63,7 +65,7 @@ utl::info FLW 929 "ECO: detailed route done after [expr {[clock seconds] - $::ec
 # wires destroyed and the route runs again over the finished routes, at most three times
 # (eco_route_fix.tcl).
 source $::env(TOP_FLOW)/eco_route_fix.tcl
-eco_route_fix $::env(REPORTS_DIR)/5_1_eco_route_drc.rpt 3
+eco_route_fix $::env(REPORTS_DIR)/${eco_output}_drc.rpt 3
 if {![design_is_routed]} {
   utl::error FLW 935 "ECO: the design has unrouted nets after the incremental route."
 }
@@ -72,5 +74,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/5_1_eco_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_eco_route.sdc
+write_db $::env(RESULTS_DIR)/$eco_output.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$eco_output.sdc

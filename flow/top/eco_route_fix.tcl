@@ -70,7 +70,7 @@ proc eco_route_fix {report passes} {
     }
     utl::info FLW 801 "ECO: $count router violations left; the wires of $freed signal nets destroyed, route again ($pass of $passes)."
     if {!$freed} return
-    detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/5_1_eco_route_maze.log \
+    detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUTPUT)_maze.log \
       -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   }
   lassign [eco_violation_nets $report] count names boxes

@@ -106,11 +106,21 @@ a clean start of the stage) routes without a violation and leaves 64 slew
 misses at SS (37 at TT, 26 at FF), but setup misses by 130.6 ps at SS on
 five fill decoder endpoints, output setup by 65.0 ps on `fill_ready`, and
 hold by 3.4 / 4.2 / 6.6 ps at SS / TT / FF on one fill input:
-`SIGNOFF OPEN` (26 checks pass, routing among them; slack, electrical and
-goals open), every miss in `signoff/pending`, and its figures recorded in
-runs/signoff.csv. The stage read setup -4.2 ps before its route; the nets
-on those paths came out of the route slower than their estimate, and which
-of the stage's changes moved them is not isolated yet.
+`SIGNOFF OPEN`. The stage read setup -4.2 ps before its route; the nets
+on those paths came out of the route slower than their estimate: the
+incremental global route took the nets it routed again round the full
+grid of the west half (212 of 741 over 25% plus 10 um longer). Since commit
+3b52bcb such a net gets its former guides back, and a cell that only
+changed flavour keeps its place and wires (runs/neva_mac_eco.rst, Former
+guides for rerouted nets). `make top-eco` of commit 3b52bcb on the
+seventeenth run's database (trial e19, eight threads, one repair pass)
+routes without a violation and leaves setup -6.2 ps at SS on two
+clock-gate enables fed by `fill_valid` (TT met), hold -5.4 / -5.8 /
+-7.0 ps at SS / TT / FF on `fill_data[386]` and 12 slew misses at SS
+(6 at TT, 4 at FF), all on nets driven by registers: `SIGNOFF OPEN`
+(slack, electrical and goals open), every miss in `signoff/pending`, and
+its figures recorded in runs/signoff.csv. A second repair pass on e19's
+routed database (trial e20) did worse and is off by default.
 None of these is a clean-checkout run or part of the release.
 
 ## Targets and results
@@ -125,13 +135,13 @@ otherwise.
 | throughput | <= 272 cycles per block | 272 | bench `workload`, signoff `bench` |
 | tile cells (ROWS = 4) | about 22,000 | 22,289 after synthesis | tile sign-off |
 | tile utilization | 58% | 58.0% (scan netlist over core), 61.4% routed | tile sign-off |
-| SLVT share | <= 28% of cells | tile 0.3% (72 of 23,593 cells), top 3.3% (787 of 23,786); top 4.22% (1,020 of 24,192) on trial e5c, 4.25% (1,049 of 24,663) on trial e9, 4.24% (1,046 of 24,669) on trial e18 | `make slvt-share` |
+| SLVT share | <= 28% of cells | tile 0.3% (72 of 23,593 cells), top 3.3% (787 of 23,786); top 4.22% (1,020 of 24,192) on trial e5c, 4.25% (1,049 of 24,663) on trial e9, 4.24% (1,046 of 24,669) on trial e18, 4.14% (1,021 of 24,669) on trial e19 | `make slvt-share` |
 | static IR drop, tile share | <= 0.8% | 0.41% | tile sign-off |
 | sliced registers on slot | >= 95% | 99.7% (1,420 of 1,424, routed tile) | `make tile-slice-report` |
 | tile DRC / LVS | clean | 0 violations / pass | tile sign-off |
 | tile power (workload, TT) | none | 11.3 mW | tile sign-off |
 | top global route overflow | 0 | 8 gcells after 10 rounds, left to the detailed router; 0 since commit a9ec12a (trial) | runs/neva_mac_route.rst |
-| top DRC / LVS | clean | 40 router violations and 5 LVS shorts in the west row channel, 4 deck markers at them; 13 router violations since commit a9ec12a (trial); no violation, LVS and deck clean in the seventeenth routed run; 2 spacing violations, LVS and deck clean, with the repair ECO on it (trial e9); no violation, LVS and deck clean with `make top-eco` of commit 39019dc (trial e18) | runs/neva_mac_route.rst, runs/neva_mac_eco.rst |
+| top DRC / LVS | clean | 40 router violations and 5 LVS shorts in the west row channel, 4 deck markers at them; 13 router violations since commit a9ec12a (trial); no violation, LVS and deck clean in the seventeenth routed run; 2 spacing violations, LVS and deck clean, with the repair ECO on it (trial e9); no violation, LVS and deck clean with `make top-eco` of commit 39019dc (trial e18) and of commit 3b52bcb (trial e19) | runs/neva_mac_route.rst, runs/neva_mac_eco.rst |
 | static IR drop, top share | <= 2.2% | VDD 1.91%; VDD 1.91% and VSS 2.07% in the seventeenth routed run | top sign-off |
 | top power (workload, TT) | none | 198.8 mW | top sign-off |
 | flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS. Seventeenth routed run: setup +76.7 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -41.2 ps, hold -52.4 ps at SS, -12.1 ps at FF). Trial e5c: setup +76.4 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -22.7 ps, hold -10.6 ps at SS, -9.9 ps at FF). Trial e9: setup +76.0 ps into the tiles (SS), hold +40.4 ps into and +16.4 ps out of them (FF); top-level port paths fail (setup -5.6 ps, hold -2.2 ps at SS, -4.0 ps at FF). Trial e18: setup +78.2 ps into the tiles (SS), hold +40.0 ps into and +16.8 ps out of them (FF); top-level paths fail (setup -130.6 ps, hold -10.1 ps at SS, -9.5 ps at FF) | `make flat-timing` |
@@ -194,23 +204,24 @@ Every item that is not met stands in `signoff/pending` or `tb/pending` with
 its figure and reason. The larger ones:
 
 - The top misses timing after routing. With `make top-eco` of commit
-  39019dc on the seventeenth routed run (trial e18), setup misses by
-  130.6 ps at SS on five fill decoder endpoints (`weight_half` through the
-  AO21x1 `_15560_` and its long net into the hold cell at
-  `east_write[38]`; `fill_valid` from its input buffer 113 um away into the
-  weight gates' enables), output setup by 65.0 ps on `fill_ready`, whose
-  BUFx3 drives 113 um to its port buffer, and hold by up to 6.6 ps at FF on
-  `fill_data[386]` into its weight staging register (design review K4,
-  K6). The repair stage read -4.2 ps before its route (design review R8).
-  The previous chain, run from an earlier trial's global-route database
-  (trial e9), missed setup by 0.065 ps and hold by 0.4 ps at FF.
-- Slew: 64 pins over 320 ps at SS with `make top-eco` (trial e18; 168 in
-  trial e9): 31 on INVx1 drivers from the result buffer's registers to
-  their `res_data` port buffers that kept their size, 19 on `fill_ready`'s
-  net, 12 on the psum buffer's read registers in the spine, which found no
-  room for a larger size, and 2 on the AO21x1 net above. The repair stage
-  now makes room in the row for larger sizes, which took the INVx1 pins
-  from 73 to 31, and splits the load-enable net (64 pins in trial e9).
+  3b52bcb on the seventeenth routed run (trial e19), setup misses by
+  6.2 ps at SS on two endpoints: `fill_valid`, from its input buffer at the
+  west edge 113 um away, into the clock-gate enables of the weight gate of
+  `g_weight_stage[0]` and of the activation gate, whose clock pins arrive
+  about 220 ps before the port registers' mean from which the input delay
+  counts. Hold misses by up to 7.0 ps at FF on `fill_data[386]` into its
+  weight staging register, driven by its port buffer with no hold cell,
+  under the RVT staging-tree cell of design review K6. The chain of commit
+  39019dc (trial e18) had missed setup by 130.6 ps on nets its incremental
+  route took round the full grid (design review R8).
+- Slew: 12 pins over 320 ps at SS with `make top-eco` (trial e19; 64 in
+  trial e18, 168 in trial e9), all on nets driven by registers: the psum
+  buffer's read registers in the spine, which found no room for a larger
+  size, `weight_half`'s net (its register is the largest size, and a split
+  of its net cost 118 ps of setup in trial e17), and scan inputs of the
+  weight and psum buffers. The repair stage makes room in the row for
+  larger sizes, which took the INVx1 pins from 73 (e9) to 31 (e18) and 0
+  (e19), and splits the load-enable net (64 pins in trial e9).
   366 pins over 320 ps at SS in the seventeenth run (459 before the
   split). Read with the flow's own extraction, about half of the pins over
   lie on nets of two to four sinks in and beside the west column channel:
@@ -239,8 +250,8 @@ its figure and reason. The larger ones:
   branch of its own for the channel's far leaves (by hand at the tree
   stage) and the root nets' double spacing put back (eighteenth run) each
   did worse; the flavour step mends it on the routed database instead.
-- Routing: `make top-eco` routes without a violation (trials e17 and e18,
-  0 after six and seven passes); its detailed route stops once on the scan
+- Routing: `make top-eco` routes without a violation (trials e17, e18 and
+  e19, 0 after six to eight passes); its detailed route stops once on the scan
   input `u_act_buffer.data[10]/SI` without access (DRT-1231) and starts
   again from the global-route database, which costs about 20 minutes. The
   previous chain left 2 spacing violations (trial e9).
