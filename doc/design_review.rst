@@ -1157,3 +1157,13 @@ and by reading the scripts.
        Why the larger driver left the slower net was not isolated.
      - Open: ``make top-eco`` runs one pass by default; the second stays
        behind ``TOP_ECO_PASSES=2``.
+   * - R10
+     - The repair stage's hold repair started from ``fill_data[386]`` into
+       ``g_weight_stage[0].stage[386]`` (-13.1 ps) and reported every
+       endpoint at +0.47 ps or more at its end, yet the stage's routed
+       database has no hold cell on that path and the port buffer
+       ``input1086`` at its former size, and the endpoint reads -8.9 ps at
+       FF there (probe on trial e19's database with its SPEF). Which later
+       step undid the repair (the setup repair, the guard or the chain
+       moves) was not isolated.
+     - Open.

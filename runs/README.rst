@@ -553,10 +553,10 @@ routing overflow, DRC the router's violations. Area is the die area.
      - neva_mac_eco.rst
    * - top, second repair pass on trial e19 (``TOP_ECO_FIRST_PASS=2 TOP_ECO_PASSES=2``), trial e20, 8 threads
      - neva_mac
-     - flavour ECO (lost against e19; see the record)
-     - -10.3 (flavour ECO's count)
-     - n/a
-     - -6.2 (flavour ECO's count)
+     - sign-off from a copy of the repository (lost against e19; see the record)
+     - -10.2
+     - -10.9
+     - -6.4 (-4.0 at SS)
      - n/a
      - 0
      - 64,012

@@ -851,8 +851,23 @@ with e18's figures):
      - pass
      - pass
 
+The hold miss was traced with probes on e19's databases and their SPEF:
+``fill_data[386]`` into ``g_weight_stage[0].stage[386]`` read -3.7 ps at
+FF (-5.1 ps at SS) on the base database and -8.9 ps (-12.9 ps) on the
+repair stage's routed database, where the clock-flavour step had made the
+staging tree's ``clkbuf_3_1_0`` RVT (design review K6). The port buffer
+``input1086`` drives the register with no hold cell and keeps its size,
+although the stage's hold repair had started from this endpoint (-13.1 ps)
+and reported every endpoint at +0.47 ps or more at its end; what it did
+there did not survive into the database (design review R10).
+
 Own checks on e19's final database: SLVT share 4.14% (1,021 of 24,669
-cells; pass).
+cells; pass); scan flush through all 16 chains (pass); flat timing fails
+on top-level paths (func SS setup -0.2 ps on ``fill_valid`` into the
+weight gate's enable, the port budget here counting from the mean over
+the tiles' registers as well; hold -9.9 ps at SS and -9.6 ps at FF on
+``fill_data[386]``) and is met across the tile boundary (setup +77.6 ps
+into the tiles at SS, hold +16.8 ps out of them at FF).
 
 Trial e20 ran the repair stage a second time on e19's routed database and
 its extraction (``make top-eco TOP_ECO_FIRST_PASS=2 TOP_ECO_PASSES=2`` of
@@ -873,7 +888,11 @@ without a stop. The flavour ECO after it:
    [INFO FLW-0944] ECO before: setup -10.3 ps, hold -12.9 ps, 53 slew violations.
    [INFO FLW-0944] ECO after: setup -10.3 ps, hold -6.2 ps, 50 slew violations.
 
-Worse than e19 (-4.4 ps, -6.0 ps, 12 by the same count). A probe on e20's
+Worse than e19 (-4.4 ps, -6.0 ps, 12 by the same count). Sign-off of
+e20 (from a copy of the repository, as e19's) read setup -10.2 ps at SS on
+the same two clock-gate enables, hold -4.0 / -4.8 / -6.4 ps at SS / TT /
+FF on ``fill_data[386]``, and 50 / 39 / 39 slew pins; routing and LVS
+passed. A probe on e20's
 final database with its SPEF: 37 of the slew pins at SS are sinks of
 ``net6522`` (51 pins), whose driver ``place6523`` the second pass had
 sized from BUFx4 to BUFx6f, at up to 360 ps; setup at SS is -10.3 ps from

@@ -144,8 +144,8 @@ otherwise.
 | top DRC / LVS | clean | 40 router violations and 5 LVS shorts in the west row channel, 4 deck markers at them; 13 router violations since commit a9ec12a (trial); no violation, LVS and deck clean in the seventeenth routed run; 2 spacing violations, LVS and deck clean, with the repair ECO on it (trial e9); no violation, LVS and deck clean with `make top-eco` of commit 39019dc (trial e18) and of commit 3b52bcb (trial e19) | runs/neva_mac_route.rst, runs/neva_mac_eco.rst |
 | static IR drop, top share | <= 2.2% | VDD 1.91%; VDD 1.91% and VSS 2.07% in the seventeenth routed run | top sign-off |
 | top power (workload, TT) | none | 198.8 mW | top sign-off |
-| flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS. Seventeenth routed run: setup +76.7 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -41.2 ps, hold -52.4 ps at SS, -12.1 ps at FF). Trial e5c: setup +76.4 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -22.7 ps, hold -10.6 ps at SS, -9.9 ps at FF). Trial e9: setup +76.0 ps into the tiles (SS), hold +40.4 ps into and +16.4 ps out of them (FF); top-level port paths fail (setup -5.6 ps, hold -2.2 ps at SS, -4.0 ps at FF). Trial e18: setup +78.2 ps into the tiles (SS), hold +40.0 ps into and +16.8 ps out of them (FF); top-level paths fail (setup -130.6 ps, hold -10.1 ps at SS, -9.5 ps at FF) | `make flat-timing` |
-| scan flush | every chain | tile 2 chains, top 16 chains (2,408 shift cycles), 0 mismatches; top again on trials e5c, e9 and e18, 0 mismatches | `make scan-flush` |
+| flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS. Seventeenth routed run: setup +76.7 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -41.2 ps, hold -52.4 ps at SS, -12.1 ps at FF). Trial e5c: setup +76.4 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -22.7 ps, hold -10.6 ps at SS, -9.9 ps at FF). Trial e9: setup +76.0 ps into the tiles (SS), hold +40.4 ps into and +16.4 ps out of them (FF); top-level port paths fail (setup -5.6 ps, hold -2.2 ps at SS, -4.0 ps at FF). Trial e18: setup +78.2 ps into the tiles (SS), hold +40.0 ps into and +16.8 ps out of them (FF); top-level paths fail (setup -130.6 ps, hold -10.1 ps at SS, -9.5 ps at FF). Trial e19: setup +77.6 ps into the tiles (SS), hold +40.1 ps into and +16.8 ps out of them (FF); top-level paths fail (setup -0.2 ps, hold -9.9 ps at SS, -9.6 ps at FF) | `make flat-timing` |
+| scan flush | every chain | tile 2 chains, top 16 chains (2,408 shift cycles), 0 mismatches; top again on trials e5c, e9, e18 and e19, 0 mismatches | `make scan-flush` |
 | mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 (four of the tile's control mutants only by the tile's own bench) | signoff `mutants` |
 | `make signoff` from a clean checkout | every level signed off | release run: tile SIGNOFF PASS, top SIGNOFF FAIL | runs/make_signoff.rst |
 | RTL coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | signoff `coverage` |
