@@ -1163,7 +1163,12 @@ and by reading the scripts.
        endpoint at +0.47 ps or more at its end, yet the stage's routed
        database has no hold cell on that path and the port buffer
        ``input1086`` at its former size, and the endpoint reads -8.9 ps at
-       FF there (probe on trial e19's database with its SPEF). Which later
-       step undid the repair (the setup repair, the guard or the chain
-       moves) was not isolated.
+       FF there (probe on trial e19's database with its SPEF). A hold
+       repair run again after the setup repair (trial e21, stopped after
+       its repair stage) found 16 endpoints under the 10 ps margin and
+       none under +0.47 ps, and changed nothing, so the setup repair did
+       not undo it: the estimate read the endpoint met, and what moved it
+       lies after the repair (the legalization and guard, or the
+       difference between the estimate and the routed wires). Not isolated
+       further; the script change of that trial was taken out again.
      - Open.

@@ -76,16 +76,13 @@ TOP_ECO_ROUTE ?= 1
 # starts from the routed database of the pass before it, left in the same work folder.
 TOP_ECO_PASSES ?= 1
 TOP_ECO_FIRST_PASS ?= 1
-# A second hold repair after the setup repair (design review R10), on trial; trial e19 ran
-# without it.
-TOP_ECO_HOLD_AFTER_SETUP ?= 0
 # The repair ECO's routes repeat exactly only at one thread count; its trials ran at eight.
 TOP_ECO_CORES ?= 8
 TOP_ECO_VARS = NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco ECO_HOLD_MARGIN_PS=5 ECO_SETUP_MARGIN_PS=3 ECO_HOLD_GUARD_PS=10 \
 	ECO_SETUP_GUARD_PS=30 ECO_VT_ROUNDS=6 ECO_SLVT_MAX_PERCENT=25 ECO_CLOCK_LATE_PS=40 ECO_CLOCK_EARLY_PS=40 ECO_CLOCK_RESERVE_PS=15 \
 	ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=10 ECO_MAX_BUFFER_PERCENT=2 ECO_MAX_MOVE_UM=5 ECO_ROUTE_HOLD_MARGIN_PS=10 ECO_SIZE_REGISTERS=0 ECO_WIRE_CAP_SCALE=$(TOP_ECO_WIRE_CAP_SCALE) \
 	ECO_SPLIT_FANOUT=16 ECO_SPLIT_CELL=BUFx2_ASAP7_75t_L ECO_ROOM_MAX_PUSH=10 ECO_REGISTER_REACH_UM=40 ECO_NEW_REACH_UM=15 \
-	ECO_GUIDE_GROWTH=25 ECO_GUIDE_SLACK_UM=10 ECO_GUIDE_PIN_UM=6 ECO_HOLD_AFTER_SETUP=$(TOP_ECO_HOLD_AFTER_SETUP) \
+	ECO_GUIDE_GROWTH=25 ECO_GUIDE_SLACK_UM=10 ECO_GUIDE_PIN_UM=6 \
 	ECO_VT_INPUT=$(if $(filter 1,$(TOP_ECO_ROUTE)),5_$(TOP_ECO_PASSES)_eco_route,5_0_routed)
 # Routed wire capacitance of this design against the platform's estimate for the same length
 # (record "neva_mac ECO on the routed top", wire capacitance).

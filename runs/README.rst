@@ -561,6 +561,16 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 0
      - 64,012
      - neva_mac_eco.rst
+   * - top, trial e19's chain with a second hold repair after the setup repair, trial e21, 8 threads
+     - neva_mac
+     - repair stage, stopped (the second repair changed nothing; see the record)
+     - -4.2 (estimate)
+     - -4.2 (estimate)
+     - +0.5 at FF (estimate)
+     - n/a
+     - n/a
+     - 64,012
+     - neva_mac_eco.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the

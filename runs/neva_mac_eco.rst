@@ -858,8 +858,12 @@ repair stage's routed database, where the clock-flavour step had made the
 staging tree's ``clkbuf_3_1_0`` RVT (design review K6). The port buffer
 ``input1086`` drives the register with no hold cell and keeps its size,
 although the stage's hold repair had started from this endpoint (-13.1 ps)
-and reported every endpoint at +0.47 ps or more at its end; what it did
-there did not survive into the database (design review R10).
+and reported every endpoint at +0.47 ps or more at its end. Trial e21
+ran e19's chain with a second hold repair after the setup repair and was
+stopped after its repair stage: the second repair found 16 endpoints
+under the 10 ps margin, none under +0.47 ps, and changed nothing, so the
+miss arises after the repair (design review R10); the change was taken
+out again.
 
 Own checks on e19's final database: SLVT share 4.14% (1,021 of 24,669
 cells; pass); scan flush through all 16 chains (pass); flat timing fails

@@ -341,17 +341,6 @@ eco_route_report "after hold repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal
 eco_route_report "after setup repair"
-# The setup repair does not guard hold: in trial e19 the hold repair had started from
-# fill_data[386] into g_weight_stage[0].stage[386] (-13.1 ps) and ended with every endpoint at
-# +0.47 ps or more, yet the stage's database kept no change on that path and the endpoint read
-# -8.9 ps at FF after the route (design review R10). With ECO_HOLD_AFTER_SETUP=1 hold is
-# repaired once more after the setup repair, which does not take setup below its margin.
-if {$::env(ECO_HOLD_AFTER_SETUP)} {
-  repair_timing -hold -hold_margin $::env(ECO_ROUTE_HOLD_MARGIN_PS) \
-    -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
-  move_hold_chains_to_loads 10
-  eco_route_report "after the second hold repair"
-}
 
 # PLACEMENT OF THE CHANGED CELLS
 # Cells that kept their master and place are held; only new and resized cells are legalized.
