@@ -865,6 +865,14 @@ under the 10 ps margin, none under +0.47 ps, and changed nothing, so the
 miss arises after the repair (design review R10); the change was taken
 out again.
 
+Its figures went into ``runs/signoff.csv`` with ``signoff run --record``
+from the repository on the same database:
+
+.. code-block:: text
+
+   figures: ... setup_slack_ns=-0.006195 hold_slack_ns=-0.00697 timed_endpoints=26986 ...
+   SIGNOFF OPEN neva_mac (not signed off): 26 passed; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
 Own checks on e19's final database: SLVT share 4.14% (1,021 of 24,669
 cells; pass); scan flush through all 16 chains (pass); flat timing fails
 on top-level paths (func SS setup -0.2 ps on ``fill_valid`` into the

@@ -18,11 +18,11 @@ neva_mac,core_area_um2,64012
 neva_mac,die_area_um2,64012
 neva_mac,excepted_endpoints,4
 neva_mac,exceptions,6
-neva_mac,hold_slack_ns,-0.006642
+neva_mac,hold_slack_ns,-0.00697
 neva_mac,max_delays_ns,5.943
 neva_mac,period_ns,0.943
-neva_mac,power_mw,199.03
-neva_mac,setup_slack_ns,-0.130638
+neva_mac,power_mw,198.925
+neva_mac,setup_slack_ns,-0.006195
 neva_mac,synth_cells,15180
 neva_mac,timed_endpoints,26986
-neva_mac,wire_length_um,582882
+neva_mac,wire_length_um,572240
