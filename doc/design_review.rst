@@ -1167,8 +1167,19 @@ and by reading the scripts.
        repair run again after the setup repair (trial e21, stopped after
        its repair stage) found 16 endpoints under the 10 ps margin and
        none under +0.47 ps, and changed nothing, so the setup repair did
-       not undo it: the estimate read the endpoint met, and what moved it
-       lies after the repair (the legalization and guard, or the
-       difference between the estimate and the routed wires). Not isolated
-       further; the script change of that trial was taken out again.
-     - Open.
+       not undo it; the script change of that trial was taken out again.
+       A probe that ran the stage's script on the same database up to its
+       setup repair found the cause: before the hold repair the endpoint
+       read -13.1 ps at SS with the routed SPEF; after it, with no change
+       on the path, it read +15.5 ps at FF, because the input buffer's
+       net (``input1086`` to the two staging registers and ``hold8553``)
+       was now timed from the placement estimate, 33.8 ps of wire at FF
+       against 14.6 ps routed. The resizer drops the routed parasitics of
+       a net when it changes a cell on it (here, most likely, while
+       trying ``hold8553``), and the estimate of that 4-pin net from the
+       west edge reads its wire twice too slow, so the hold repair
+       counted the endpoint met.
+     - Open: the stage's timer should read the routed parasitics again for
+       every net whose pins the repair left as they were, before and
+       after each repair; a plain second read of the SPEF also annotates
+       the nets the repair split with their former pins (trial e7).

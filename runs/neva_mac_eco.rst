@@ -861,9 +861,15 @@ although the stage's hold repair had started from this endpoint (-13.1 ps)
 and reported every endpoint at +0.47 ps or more at its end. Trial e21
 ran e19's chain with a second hold repair after the setup repair and was
 stopped after its repair stage: the second repair found 16 endpoints
-under the 10 ps margin, none under +0.47 ps, and changed nothing, so the
-miss arises after the repair (design review R10); the change was taken
-out again.
+under the 10 ps margin, none under +0.47 ps, and changed nothing; the
+change was taken out again. A probe that ran the stage's script on the
+base database up to its setup repair, reporting this endpoint after each
+repair, showed why (design review R10): before the hold repair it read
+-13.1 ps at SS; after it, with no change on the path, +15.5 ps at FF,
+since the port buffer's net was now timed from the placement estimate
+(33.8 ps of wire at FF) instead of the routed SPEF (14.6 ps, probe on
+e19's routed database). The resizer drops a net's routed parasitics when
+it changes a cell on that net.
 
 Its figures went into ``runs/signoff.csv`` with ``signoff run --record``
 from the repository on the same database:
