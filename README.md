@@ -211,7 +211,9 @@ its figure and reason. The larger ones:
   about 220 ps before the port registers' mean from which the input delay
   counts. Hold misses by up to 7.0 ps at FF on `fill_data[386]` into its
   weight staging register, driven by its port buffer with no hold cell,
-  under the RVT staging-tree cell of design review K6. The chain of commit
+  under the RVT staging-tree cell of design review K6; the repair stage's
+  hold repair counted it met, its timer having fallen back to the
+  placement estimate for that net (design review R10). The chain of commit
   39019dc (trial e18) had missed setup by 130.6 ps on nets its incremental
   route took round the full grid (design review R8).
 - Slew: 12 pins over 320 ps at SS with `make top-eco` (trial e19; 64 in
