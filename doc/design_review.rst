@@ -1179,7 +1179,11 @@ and by reading the scripts.
        trying ``hold8553``), and the estimate of that 4-pin net from the
        west edge reads its wire twice too slow, so the hold repair
        counted the endpoint met.
-     - Open: the stage's timer should read the routed parasitics again for
-       every net whose pins the repair left as they were, before and
-       after each repair; a plain second read of the SPEF also annotates
-       the nets the repair split with their former pins (trial e7).
+     - Open. Reading the routed parasitics again after each repair for the
+       nets whose pins are unchanged, the others from placement (trial
+       e22), left 945 nets to the estimate after the hold repair, which
+       then read hold -50.1 ps at FF (the estimate alone reads -39.1 ps at
+       FF on the base database); a plain second read of the whole SPEF
+       annotates the nets the repair split with their former pins (trial
+       e7). What remains is a hold margin on the port buffers' nets, or
+       hold repair on the routed database after the route.

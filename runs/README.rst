@@ -571,6 +571,16 @@ routing overflow, DRC the router's violations. Area is the die area.
      - n/a
      - 64,012
      - neva_mac_eco.rst
+   * - top, trial e19's chain with the routed parasitics read again after each repair for nets with unchanged pins, trial e22, 8 threads
+     - neva_mac
+     - repair stage, stopped (hold -50.1 ps at FF in the session; see the record)
+     - -16.3 (session)
+     - -26.9 (session)
+     - -50.1 (session)
+     - n/a
+     - n/a
+     - 64,012
+     - neva_mac_eco.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the

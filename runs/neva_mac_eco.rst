@@ -871,6 +871,20 @@ since the port buffer's net was now timed from the placement estimate
 e19's routed database). The resizer drops a net's routed parasitics when
 it changes a cell on that net.
 
+Trial e22 tried the remedy: after each repair the estimate was made again
+and the routed parasitics read again from a part of the SPEF that held
+only the nets whose pins were as before (a first start left the clock
+nets out of that part, which put hold at -50.5 ps at SS, and was stopped).
+After the splits it read 26,076 nets so, 5 from placement, and the
+figures stayed as before (hold -13.1 / -9.1 ps at SS / FF); after the
+first hold repair 945 nets had new pins and the session read hold
+-39.4 / -50.1 ps, the second hold repair changed nothing, and the setup
+repair ended at -16.3 ps. The placement estimate alone reads hold -39.1 ps
+at FF on the base database (probe), so the nets left to it after the
+repair are timed too badly for the next repair to work from. The trial
+was stopped after its repair stage and the change taken out again
+(design review R10).
+
 Its figures went into ``runs/signoff.csv`` with ``signoff run --record``
 from the repository on the same database:
 
