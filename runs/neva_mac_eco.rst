@@ -776,8 +776,8 @@ against 18.1 fF in e9; the wire to ``hold9436`` takes 112.2 ps against
 Which of the stage's changes moved the other two nets was not isolated. Trial e9, from trial e8's global-route database with the
 previous stage, had met these paths; it is not a run from a clean start.
 
-Former guides for rerouted nets: trials e19 and e20
----------------------------------------------------
+Former guides for rerouted nets: trials e19 to e22
+--------------------------------------------------
 
 What moved the nets of trial e18 was found by comparing the routed length of
 each signal net in the base database (``5_0_routed``) with e18's routed
@@ -806,8 +806,8 @@ Trial e19 ran ``make top-eco`` of commit 3b52bcb (one repair pass) on the
 seventeenth routed run at eight threads. 9 cells were held as flavour
 swaps; 166 rerouted nets came out over the growth limit, 159 got their
 former guides back (21,127 um of guides fewer), and 7 kept the new ones,
-a pin being over 6 um from the former guides. The detailed route stopped on ``u_act_buffer.data[10]/SI``
-(DRT-1231) as in e18 and, started again, counted 9,078, 1,312, 920, 162,
+a pin being over 6 um from the former guides. The detailed route stopped
+on ``u_act_buffer.data[10]/SI`` (DRT-1231) as in e18 and, started again, counted 9,078, 1,312, 920, 162,
 49, 6, 6 and 0 violations. The same probe over e19's databases: no net
 grew by more than 21.3 um (``net983``, 124.0 -> 145.3 um), against
 +320.8 um in e18. The flavour ECO after it:
@@ -851,41 +851,7 @@ with e18's figures):
      - pass
      - pass
 
-The hold miss was traced with probes on e19's databases and their SPEF:
-``fill_data[386]`` into ``g_weight_stage[0].stage[386]`` read -3.7 ps at
-FF (-5.1 ps at SS) on the base database and -8.9 ps (-12.9 ps) on the
-repair stage's routed database, where the clock-flavour step had made the
-staging tree's ``clkbuf_3_1_0`` RVT (design review K6). The port buffer
-``input1086`` drives the register with no hold cell and keeps its size,
-although the stage's hold repair had started from this endpoint (-13.1 ps)
-and reported every endpoint at +0.47 ps or more at its end. Trial e21
-ran e19's chain with a second hold repair after the setup repair and was
-stopped after its repair stage: the second repair found 16 endpoints
-under the 10 ps margin, none under +0.47 ps, and changed nothing; the
-change was taken out again. A probe that ran the stage's script on the
-base database up to its setup repair, reporting this endpoint after each
-repair, showed why (design review R10): before the hold repair it read
--13.1 ps at SS; after it, with no change on the path, +15.5 ps at FF,
-since the port buffer's net was now timed from the placement estimate
-(33.8 ps of wire at FF) instead of the routed SPEF (14.6 ps, probe on
-e19's routed database). The resizer drops a net's routed parasitics when
-it changes a cell on that net.
-
-Trial e22 tried the remedy: after each repair the estimate was made again
-and the routed parasitics read again from a part of the SPEF that held
-only the nets whose pins were as before (a first start left the clock
-nets out of that part, which put hold at -50.5 ps at SS, and was stopped).
-After the splits it read 26,076 nets so, 5 from placement, and the
-figures stayed as before (hold -13.1 / -9.1 ps at SS / FF); after the
-first hold repair 945 nets had new pins and the session read hold
--39.4 / -50.1 ps, the second hold repair changed nothing, and the setup
-repair ended at -16.3 ps. The placement estimate alone reads hold -39.1 ps
-at FF on the base database (probe), so the nets left to it after the
-repair are timed too badly for the next repair to work from. The trial
-was stopped after its repair stage and the change taken out again
-(design review R10).
-
-Its figures went into ``runs/signoff.csv`` with ``signoff run --record``
+Trial e19's figures went into ``runs/signoff.csv`` with ``signoff run --record``
 from the repository on the same database:
 
 .. code-block:: text
@@ -924,11 +890,44 @@ Worse than e19 (-4.4 ps, -6.0 ps, 12 by the same count). Sign-off of
 e20 (from a copy of the repository, as e19's) read setup -10.2 ps at SS on
 the same two clock-gate enables, hold -4.0 / -4.8 / -6.4 ps at SS / TT /
 FF on ``fill_data[386]``, and 50 / 39 / 39 slew pins; routing and LVS
-passed. A probe on e20's
-final database with its SPEF: 37 of the slew pins at SS are sinks of
+passed. A probe on e20's final database with its SPEF: 37 of the slew pins at SS are sinks of
 ``net6522`` (51 pins), whose driver ``place6523`` the second pass had
 sized from BUFx4 to BUFx6f, at up to 360 ps; setup at SS is -10.3 ps from
 ``fill_valid`` into the activation gate's enable through ``place6547``,
 and -0.8 ps into the weight gate's. Why the larger driver left a slower
 net was not isolated. ``make top-eco`` keeps the second pass
 (``TOP_ECO_PASSES=2``) but runs one by default.
+
+The hold miss was traced with probes on e19's databases and their SPEF:
+``fill_data[386]`` into ``g_weight_stage[0].stage[386]`` read -3.7 ps at
+FF (-5.1 ps at SS) on the base database and -8.9 ps (-12.9 ps) on the
+repair stage's routed database, where the clock-flavour step had made the
+staging tree's ``clkbuf_3_1_0`` RVT (design review K6). The port buffer
+``input1086`` drives the register with no hold cell and keeps its size,
+although the stage's hold repair had started from this endpoint (-13.1 ps)
+and reported every endpoint at +0.47 ps or more at its end. Trial e21
+ran e19's chain with a second hold repair after the setup repair and was
+stopped after its repair stage: the second repair found 16 endpoints
+under the 10 ps margin, none under +0.47 ps, and changed nothing; the
+change was taken out again. A probe that ran the stage's script on the
+base database up to its setup repair, reporting this endpoint after each
+repair, showed why (design review R10): before the hold repair it read
+-13.1 ps at SS; after it, with no change on the path, +15.5 ps at FF,
+since the port buffer's net was now timed from the placement estimate
+(33.8 ps of wire at FF) instead of the routed SPEF (14.6 ps, probe on
+e19's routed database). The resizer drops a net's routed parasitics when
+it changes a cell on that net.
+
+Trial e22 tried the remedy: after each repair the estimate was made again
+and the routed parasitics read again from a part of the SPEF that held
+only the nets whose pins were as before (a first start left the clock
+nets out of that part, which put hold at -50.5 ps at SS, and was stopped).
+After the splits it read 26,076 nets so, 5 from placement, and the
+figures stayed as before (hold -13.1 / -9.1 ps at SS / FF); after the
+first hold repair 945 nets had new pins and the session read hold
+-39.4 / -50.1 ps, the second hold repair changed nothing, and the setup
+repair ended at -16.3 ps. The placement estimate alone reads hold -39.1 ps
+at FF on the base database (probe), so the nets left to it after the
+repair are timed too badly for the next repair to work from. The trial
+was stopped after its repair stage and the change taken out again
+(design review R10).
