@@ -188,32 +188,44 @@ proc eco_net_reach {net driver} {
   }
   return [expr {$reach / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
-proc eco_slew_nets {target} {
+# The nets over the slew target at a load, worst first, whose driver the sizing below may size,
+# or with registers = 1 those driven by a register (SLEW: FAR SINKS OF REGISTERS, below).
+proc eco_slew_nets {target {registers 0}} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    # Registers are all sized only with ECO_SIZE_REGISTERS=1. An upsized result buffer
-    # register once found no room within reach in the west column channel, and legalization
-    # stopped (DPL-0036); legalization below sends every sized register back when that
-    # happens. With all registers sized (trial e7), the detailed router left 1,812 violations,
-    # 1,482 of them in the west column channel between x = 50 and 60 um. Otherwise only a
-    # register whose net reaches a sink over ECO_REGISTER_REACH_UM away is sized (the psum
-    # buffer's read registers in the spine drive 66 um to the west column channel; SDFHx2 has
-    # one site more than SDFHx1, for which the guard below makes room in the row). Clock gates
-    # keep their size.
-    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
-        || [$inst isDoNotTouch]} continue
-    if {[[$inst getMaster] isSequential] && !$::env(ECO_SIZE_REGISTERS)
-        && [eco_net_reach $net $inst] <= $::env(ECO_REGISTER_REACH_UM)} continue
+    if {$registers} {
+      if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]
+          || [string match ICG* [[$inst getMaster] getName]]} continue
+    } elseif {![eco_sizable_driver $net $inst]} continue
     set sta_net [get_nets -quiet [$net getName]]
     if {$sta_net eq ""} continue
     set worst [eco_net_worst_slew $sta_net]
     if {$worst > $target} { lappend nets [list [$net getName] $worst] }
   }
   return [lsort -real -decreasing -index 1 $nets]
+}
+# Whether the sizing below may size the driver inst of net.
+# Registers are all sized only with ECO_SIZE_REGISTERS=1. An upsized result buffer
+# register once found no room within reach in the west column channel, and legalization
+# stopped (DPL-0036); legalization below sends every sized register back when that
+# happens. With all registers sized (trial e7), the detailed router left 1,812 violations,
+# 1,482 of them in the west column channel between x = 50 and 60 um. Otherwise only a
+# register whose net reaches a sink over ECO_REGISTER_REACH_UM away is sized (the psum
+# buffer's read registers in the spine drive 66 um to the west column channel; SDFHx2 has
+# one site more than SDFHx1, for which the guard below makes room in the row). With
+# ECO_REGISTER_BUFFER_CELL set, no register is sized here: its far sinks go behind a buffer
+# at its output instead (SLEW: FAR SINKS OF REGISTERS, below). Clock gates keep their size.
+proc eco_sizable_driver {net inst} {
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
+      || [$inst isDoNotTouch]} { return 0 }
+  if {[[$inst getMaster] isSequential] && !$::env(ECO_SIZE_REGISTERS)
+      && ($::env(ECO_REGISTER_BUFFER_CELL) ne ""
+          || [eco_net_reach $net $inst] <= $::env(ECO_REGISTER_REACH_UM))} { return 0 }
+  return 1
 }
 set slew_limit $::env(ECO_SLEW_LIMIT_PS)
 set slew_target [expr {$slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
@@ -268,24 +280,35 @@ eco_route_report "after slew sizing"
 set split_buffers 0
 set split_index 0
 set split_nets 0
-foreach entry [eco_slew_nets $slew_target] {
-  set net_name [lindex $entry 0]
+# The database net of a name that the timer gave, escaped or not.
+proc eco_find_net {net_name} {
+  set block [ord::get_db_block]
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $net_name]] }
-  if {$net eq "NULL"} continue
+  return $net
+}
+# The sinks of a net as {pin x y} (pin as the timer names it, the cell's centre in DBU), or
+# "skip" when one of them is a tile's or macro's pin or a clock pin.
+proc eco_net_sink_list {net} {
   set sinks {}
-  set skip 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      set skip 1
-      break
+      return skip
     }
     set box [$inst getBBox]
     lappend sinks [list "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]" \
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
+  return $sinks
+}
+foreach entry [eco_slew_nets $slew_target] {
+  set net_name [lindex $entry 0]
+  set net [eco_find_net $net_name]
+  if {$net eq "NULL"} continue
+  set sinks [eco_net_sink_list $net]
+  set skip [expr {$sinks eq "skip"}]
   if {$skip || [llength $sinks] <= $::env(ECO_SPLIT_FANOUT)
       || [[[[$net getFirstOutput] getInst] getMaster] isSequential]} continue
   set xs [lmap sink $sinks {lindex $sink 1}]
@@ -324,6 +347,83 @@ foreach entry [eco_slew_nets $slew_target] {
 utl::info FLW 806 "ECO split: $split_nets nets, $split_buffers buffers."
 eco_route_report "after splits"
 
+# SLEW: FAR SINKS OF REGISTERS BEHIND A BUFFER
+# A register whose net reaches sinks over ECO_REGISTER_REACH_UM away and misses the slew target
+# had no remedy left in trial e19: the psum buffer's read registers read_data[84], [89] and [90]
+# in the spine, sized to SDFHx2, found no room in the row and went back to SDFHx1 (543 ps at
+# _13065_/A, 66 um away in the west column channel, and 493 ps at the scan input of
+# west_data[216] on the same net, 17 um away), and weight_half's SDFHx4 drives buffers 73 to
+# 117 um west of it at 386 to 412 ps. Such a register now keeps its size and its near sinks;
+# its far sinks go behind one ECO_REGISTER_BUFFER_CELL at the register's place, which is sized
+# up like the drivers above until the far sinks meet the target. In trial e17 the whole
+# weight_half net went behind a buffer at the centre of its sinks, so that the register still
+# drove the long wire and the buffer added a stage to every sink; setup fell to -118.3 ps.
+# Nets that reach a clock pin, a tile or a macro are left alone.
+proc eco_load_driver_cell {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  return [get_cells -of_objects $driver]
+}
+set register_buffers 0
+set register_short {}
+if {$::env(ECO_REGISTER_BUFFER_CELL) ne ""} {
+  set reach_dbu [expr {$::env(ECO_REGISTER_REACH_UM) * $dbu}]
+  set register_index 0
+  foreach entry [eco_slew_nets $slew_target 1] {
+    set net_name [lindex $entry 0]
+    set net [eco_find_net $net_name]
+    if {$net eq "NULL"} continue
+    set reg [[$net getFirstOutput] getInst]
+    set rbox [$reg getBBox]
+    set rx [expr {([$rbox xMin] + [$rbox xMax]) / 2}]
+    set ry [expr {([$rbox yMin] + [$rbox yMax]) / 2}]
+    set sinks [eco_net_sink_list $net]
+    set skip [expr {$sinks eq "skip"}]
+    set far {}
+    if {!$skip} {
+      foreach sink $sinks {
+        lassign $sink sink_pin sx sy
+        if {abs($sx - $rx) + abs($sy - $ry) > $reach_dbu} { lappend far $sink_pin }
+      }
+    }
+    if {$skip || ![llength $far]} {
+      lappend register_short [$reg getName]
+      continue
+    }
+    set pins [get_pins -quiet $far]
+    if {[llength $pins] != [llength $far]} {
+      utl::error FLW 813 "ECO register buffer: [llength $pins] of [llength $far] far sinks of $net_name found by the timer."
+    }
+    while {[$block findInst ecoreg_$register_index] ne "NULL"
+           || [$block findNet ecoregnet_$register_index] ne "NULL"} {
+      incr register_index
+    }
+    set name ecoreg_$register_index
+    insert_buffer -buffer_cell $::env(ECO_REGISTER_BUFFER_CELL) -load_pins $pins \
+      -location [list [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] \
+      -buffer_name $name -net_name ecoregnet_$register_index
+    # insert_buffer adds a number to the names it is given, so the buffer is found from its load.
+    set buffer [eco_load_driver_cell [lindex $pins 0]]
+    set buffer_net [get_nets -of_objects [lindex $pins 0]]
+    set met [expr {[eco_net_worst_slew $buffer_net] <= $slew_target}]
+    if {!$met} {
+      foreach size [eco_larger_sizes [[sta::sta_to_db_inst $buffer] getMaster]] {
+        replace_cell $buffer $size
+        if {[eco_net_worst_slew $buffer_net] <= $slew_target} {
+          set met 1
+          break
+        }
+      }
+    }
+    incr register_buffers
+    utl::info FLW 814 [format "ECO register buffer: %s drives %d of its sinks over %s um away through %s (%s), %s." \
+      [$reg getName] [llength $far] $::env(ECO_REGISTER_REACH_UM) [get_full_name $buffer] \
+      [get_property $buffer ref_name] [expr {$met ? "target met" : "still over the target"}]]
+  }
+}
+utl::info FLW 815 "ECO: $register_buffers register nets given a buffer for their far sinks;\
+  [llength $register_short] over the target without far sinks or with a tile or clock sink: $register_short"
+eco_route_report "after register buffers"
+
 # HOLD AND SETUP
 # Hold cells go to their loads (hold_cells.tcl); setup is repaired by sizing and flavour only,
 # for the reason above, and may not break hold.
@@ -332,10 +432,194 @@ set ::hold_before {}
 foreach inst [$block getInsts] {
   if {[string match hold* [$inst getName]]} { dict set ::hold_before [$inst getName] 1 }
 }
-repair_timing -hold -hold_margin $::env(ECO_ROUTE_HOLD_MARGIN_PS) \
+# The endpoints under the hold margin, with their slack read from the routed wires before the
+# hold repair changes any net (see HOLD CELLS AT THE PIN, below).
+set ::eco_hold_start {}
+set hold_margin $::env(ECO_ROUTE_HOLD_MARGIN_PS)
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_margin] {
+  lappend ::eco_hold_start [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+repair_timing -hold -hold_margin $hold_margin \
   -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
 move_hold_chains_to_loads 10
 eco_route_report "after hold repair"
+
+# HOLD CELLS AT THE PIN
+# The resizer times a net from the placement estimate once it changes a cell on it, and drops
+# the net's routed parasitics. In trial e19 the hold repair started from fill_data[386] into
+# g_weight_stage[0].stage[386] (-13.1 ps from the routed wires), tried a cell on the port
+# buffer's net, and then read that 4-pin net from the west edge at 33.8 ps of wire at the fast
+# corner against 14.6 ps routed, so it counted the endpoint met with no cell added; sign-off
+# read -7.0 ps there (design review R10). So each endpoint that was under the margin before
+# the repair is counted again from its slack then plus the delay of the new hold cells on its
+# worst path now, which the estimate reads well, since they sit at the loads on short nets.
+# Where that sum is still under the margin, ECO_HOLD_PIN_CELL cells go in at the endpoint's
+# pin, one at a time, each one's delay read off the path, at most ECO_HOLD_PIN_CELLS of them,
+# and none once the pin's setup slack is under ECO_SETUP_GUARD_PS.
+proc eco_path_new_hold_delay {pin} {
+  set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} { return "" }
+  set points {}
+  foreach point [get_property [lindex $paths 0] points] {
+    lappend points [list [get_property $point pin] [get_property $point arrival]]
+  }
+  set delay 0.0
+  set previous ""
+  foreach point $points {
+    lassign $point point_pin arrival
+    if {$previous ne "" && [get_property $point_pin direction] eq "output"
+        && ![catch {get_cells -of_objects $point_pin} cell] && $cell ne ""} {
+      lassign $previous previous_pin previous_arrival
+      if {[hold_cell_p [sta::sta_to_db_inst $cell]]
+          && ![catch {get_cells -of_objects $previous_pin} previous_cell]
+          && [get_full_name $previous_cell] eq [get_full_name $cell]} {
+        set delay [expr {$delay + $arrival - $previous_arrival}]
+      }
+    }
+    set previous $point
+  }
+  return $delay
+}
+set hold_pin_cells 0
+set hold_pin_endpoints 0
+set hold_pin_short {}
+set hold_pin_index 0
+foreach entry $::eco_hold_start {
+  lassign $entry endpoint slack0
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} {
+    lappend hold_pin_short "$endpoint (a port)"
+    continue
+  }
+  set delay [eco_path_new_hold_delay $pin]
+  if {$delay eq ""} continue
+  set expected [expr {$slack0 + $delay}]
+  if {$expected >= $hold_margin} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [$inst getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set added 0
+  while {$expected < $hold_margin && $added < $::env(ECO_HOLD_PIN_CELLS)} {
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < $::env(ECO_SETUP_GUARD_PS)} break
+    while {[$block findInst holdpin_$hold_pin_index] ne "NULL"
+           || [$block findNet holdpinnet_$hold_pin_index] ne "NULL"} {
+      incr hold_pin_index
+    }
+    insert_buffer -buffer_cell $::env(ECO_HOLD_PIN_CELL) -load_pins $pin -location $location \
+      -buffer_name holdpin_$hold_pin_index -net_name holdpinnet_$hold_pin_index
+    incr added
+    set new_delay [eco_path_new_hold_delay $pin]
+    set expected [expr {$slack0 + $new_delay}]
+  }
+  incr hold_pin_cells $added
+  if {$added} { incr hold_pin_endpoints }
+  utl::info FLW 816 [format "ECO hold at the pin: %s, %.1f ps before the repair, %.1f ps of new hold cells on its path before and %d cells added here; %.1f ps expected." \
+    $endpoint $slack0 $delay $added $expected]
+  if {$expected < $hold_margin} { lappend hold_pin_short $endpoint }
+}
+utl::info FLW 817 "ECO hold at the pin: [llength $::eco_hold_start] endpoints under the margin before the repair;\
+  $hold_pin_cells cells at $hold_pin_endpoints pins; still short: $hold_pin_short"
+eco_route_report "after hold cells at the pin"
+
+# CLOCK-GATE ENABLES: A REPEATER HALFWAY
+# The clock gates sit in the west column channel at the root of their gated trees, their clock
+# pins about 220 ps ahead of the port registers' mean, and the fill decoder's enables reach
+# them from the spine: in trial e19 _16659_ drove 104 um from (115.9, 109.4) to the weight
+# gate of g_weight_stage[0] at (58.9, 156.6), 54.4 ps of wire and 166 ps of slew at ENA, where
+# the gate's setup time was 62.9 ps at SS; setup missed by 6.2 ps there and by 3.3 ps at the
+# activation gate, on a net of the same shape, after the sizing and flavour repair. A clock
+# gate whose enable misses ECO_ENABLE_SLACK_PS of setup and whose driver is over
+# ECO_ENABLE_REACH_UM away gets an ECO_ENABLE_CELL halfway along an L from the driver to the
+# gate, the first of the two L's whose halfway point lies in a row, off every macro and tile;
+# the driver keeps its other sinks. The setup repair below then sizes it with the rest.
+proc eco_point_in_rows {x y} {
+  set block [ord::get_db_block]
+  set in_row 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set in_row 1
+      break
+    }
+  }
+  if {!$in_row} { return 0 }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 0 }
+  }
+  return 1
+}
+# The point halfway along the L from (xd, yd) to (xl, yl) that goes along x first (first = x)
+# or along y first.
+proc eco_halfway {xd yd xl yl first} {
+  set dx [expr {$xl - $xd}]
+  set dy [expr {$yl - $yd}]
+  set half [expr {(abs($dx) + abs($dy)) / 2}]
+  set sx [expr {$dx < 0 ? -1 : 1}]
+  set sy [expr {$dy < 0 ? -1 : 1}]
+  if {$first eq "x"} {
+    if {$half <= abs($dx)} { return [list [expr {$xd + $sx * $half}] $yd] }
+    return [list $xl [expr {$yd + $sy * ($half - abs($dx))}]]
+  }
+  if {$half <= abs($dy)} { return [list $xd [expr {$yd + $sy * $half}]] }
+  return [list [expr {$xd + $sx * ($half - abs($dy))}] $yl]
+}
+set enable_buffers 0
+set enable_short {}
+set enable_index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm ENA]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set gate_name [string map {\\ ""} [$inst getName]]
+  set pin [get_pins -quiet $gate_name/ENA]
+  if {$pin eq ""} continue
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack >= $::env(ECO_ENABLE_SLACK_PS)} continue
+  set dbox [[$driver getInst] getBBox]
+  set gbox [$inst getBBox]
+  set xd [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
+  set yd [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
+  set xl [expr {([$gbox xMin] + [$gbox xMax]) / 2}]
+  set yl [expr {([$gbox yMin] + [$gbox yMax]) / 2}]
+  set reach [expr {(abs($xl - $xd) + abs($yl - $yd)) / double($dbu)}]
+  if {$reach <= $::env(ECO_ENABLE_REACH_UM)} {
+    lappend enable_short [format "%s (%.1f ps, driver %.1f um away)" $gate_name $slack $reach]
+    continue
+  }
+  set spot ""
+  foreach first {x y} {
+    lassign [eco_halfway $xd $yd $xl $yl $first] x y
+    if {[eco_point_in_rows $x $y]} {
+      set spot [list $x $y]
+      break
+    }
+  }
+  if {$spot eq ""} {
+    lappend enable_short [format "%s (%.1f ps, no row halfway)" $gate_name $slack]
+    continue
+  }
+  while {[$block findInst ecoena_$enable_index] ne "NULL"
+         || [$block findNet ecoenanet_$enable_index] ne "NULL"} {
+    incr enable_index
+  }
+  lassign $spot x y
+  insert_buffer -buffer_cell $::env(ECO_ENABLE_CELL) -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ecoena_$enable_index -net_name ecoenanet_$enable_index
+  incr enable_buffers
+  utl::info FLW 818 [format "ECO enable repeater: %s, %.1f ps of setup, driver %s %.1f um away; %s at (%.1f, %.1f) um, %.1f ps now." \
+    $gate_name $slack [[$driver getInst] getName] $reach [get_full_name [eco_load_driver_cell $pin]] [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] [get_property $pin slack_max]]
+}
+utl::info FLW 819 "ECO: $enable_buffers clock-gate enables given a repeater; short of it: $enable_short"
+eco_route_report "after enable repeaters"
 # Buffer removal is skipped as well: with the incremental route started from the stored guides,
 # a net merged by the removal of a buffer stopped the route (GRT-0703, no segment at the pin).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_pin_swap -skip_gate_cloning \
