@@ -164,10 +164,18 @@ misses at SS (record "neva_mac ECO on the routed top").
   pins that meets it, or the largest there is, in two passes; no repeater is
   added, since a repeater on a net that crosses a tile has no row under it
   and was legalized up to 57 um off in a trial (record "neva_mac ECO on the
-  routed top"); a register is sized only where its net reaches a sink over
-  40 um away (``ECO_REGISTER_REACH_UM``), or every register with
-  ``ECO_SIZE_REGISTERS=1``, since with all of them sized the west column
-  channel did not route (trial e7)
+  routed top"); registers are not sized (every register with
+  ``ECO_SIZE_REGISTERS=1``, but with all of them sized the west column
+  channel did not route, trial e7)
+* slew, registers: a register whose net still misses the target keeps its
+  size and its near sinks, and its sinks over 40 um away
+  (``ECO_REGISTER_REACH_UM``) go behind one BUFx4f at the register's place
+  (``ECO_REGISTER_BUFFER_CELL``), sized up like the drivers above until they
+  meet the target; nets that reach a clock pin, tile or SRAM are left alone.
+  Before this step a register reaching that far was sized, and the psum
+  buffer's read registers in the spine found no room for SDFHx2 and went
+  back to SDFHx1 (trial e19: 543 ps at a sink 66 um away, and 493 ps at a
+  scan input 17 um away on the same net)
 * slew, nets of many sinks: a net still over the target with more than 16
   sinks, not driven by a register, which reaches no clock pin, tile or
   SRAM, is cut along the longer side of its sinks' box into groups of at
@@ -177,8 +185,28 @@ misses at SS (record "neva_mac ECO on the routed top").
   a register's net of 15 sinks put behind one buffer cost 118 ps of setup
   in trial e17)
 * hold repair (10 ps margin, at most 2% more buffers), each new chain moved
-  to its loads; setup repair by sizing and flavour only (0 ps margin), with
-  no buffering, buffer removal, pin swap or cloning
+  to its loads
+* hold cells at the pin: the resizer times a net from the placement
+  estimate once it changes a cell on it, and on the west ports' long nets
+  that estimate reads the wire about twice too slow, so the hold repair
+  counted endpoints met that it had not mended (design review R10). Each
+  endpoint under the margin before the repair, by the routed wires, is
+  counted again from that slack plus the delay of the new hold cells now on
+  its worst path; where the sum is still under the margin, HB1xp67 (RVT)
+  cells go in at its pin, one at a time, each one's delay read off the
+  path, at most three (``ECO_HOLD_PIN_CELL``, ``ECO_HOLD_PIN_CELLS``), and
+  none once the pin's setup slack is under 30 ps
+* clock-gate enables: a clock gate whose enable misses 20 ps of setup
+  (``ECO_ENABLE_SLACK_PS``) and whose driver is over 40 um away
+  (``ECO_ENABLE_REACH_UM``) gets a BUFx4f (SLVT) halfway along an L from the
+  driver to the gate, the first L whose halfway point lies in a row off
+  every tile and SRAM (``ECO_ENABLE_CELL``). The gates sit at the root of
+  their gated trees in the west column channel, their clock pins about
+  220 ps ahead of the port registers' mean, and in trial e19 the fill
+  decoder's enable reached the weight gate over 104 um with 166 ps of slew
+  at the pin and missed setup by 6.2 ps
+* setup repair by sizing and flavour only (3 ps margin), with no
+  buffering, buffer removal, pin swap or cloning
 * only new and changed cells are legalized, every other cell held; a cell
   that the repair only gave another flavour of the same cell at its place
   counts as unchanged, so that it is held and its nets keep their wires
@@ -189,7 +217,8 @@ misses at SS (record "neva_mac ECO on the routed top").
   than 5 um goes back to its place with room made the same way, or else one
   size smaller, or to its former master, after which it is held, and the
   other changed cells are legalized again around it, until none moves that
-  far (at most twelve rounds); a new cell (hold cell or split buffer) that
+  far (at most twelve rounds); a new cell (hold cell, split buffer or one
+  of the buffers above) that
   legalization moves more than 5 um goes back within 15 um of where the
   repair put it, with room made in the nearest row that has it, and the new
   cells still farther are listed. Room is made by shifting at most ten cells

@@ -188,19 +188,15 @@ proc eco_net_reach {net driver} {
   }
   return [expr {$reach / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
-# The nets over the slew target at a load, worst first, whose driver the sizing below may size,
-# or with registers = 1 those driven by a register (SLEW: FAR SINKS OF REGISTERS, below).
-proc eco_slew_nets {target {registers 0}} {
+# The nets over the slew target at a load, worst first, whose driver the sizing below may size.
+proc eco_slew_nets {target} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    if {$registers} {
-      if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]
-          || [string match ICG* [[$inst getMaster] getName]]} continue
-    } elseif {![eco_sizable_driver $net $inst]} continue
+    if {![eco_sizable_driver $net $inst]} continue
     set sta_net [get_nets -quiet [$net getName]]
     if {$sta_net eq ""} continue
     set worst [eco_net_worst_slew $sta_net]
@@ -216,15 +212,14 @@ proc eco_slew_nets {target {registers 0}} {
 # 1,482 of them in the west column channel between x = 50 and 60 um. Otherwise only a
 # register whose net reaches a sink over ECO_REGISTER_REACH_UM away is sized (the psum
 # buffer's read registers in the spine drive 66 um to the west column channel; SDFHx2 has
-# one site more than SDFHx1, for which the guard below makes room in the row). With
-# ECO_REGISTER_BUFFER_CELL set, no register is sized here: its far sinks go behind a buffer
-# at its output instead (SLEW: FAR SINKS OF REGISTERS, below). Clock gates keep their size.
+# one site more than SDFHx1, for which the guard below makes room in the row; one that finds
+# none gets a buffer for its far sinks instead, see FAR SINKS OF A REGISTER WITHOUT ROOM).
+# Clock gates keep their size.
 proc eco_sizable_driver {net inst} {
   if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
       || [$inst isDoNotTouch]} { return 0 }
   if {[[$inst getMaster] isSequential] && !$::env(ECO_SIZE_REGISTERS)
-      && ($::env(ECO_REGISTER_BUFFER_CELL) ne ""
-          || [eco_net_reach $net $inst] <= $::env(ECO_REGISTER_REACH_UM))} { return 0 }
+      && [eco_net_reach $net $inst] <= $::env(ECO_REGISTER_REACH_UM)} { return 0 }
   return 1
 }
 set slew_limit $::env(ECO_SLEW_LIMIT_PS)
@@ -287,6 +282,11 @@ proc eco_find_net {net_name} {
   if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $net_name]] }
   return $net
 }
+# The cell that drives the net of pin, as the timer names it.
+proc eco_load_driver_cell {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  return [get_cells -of_objects $driver]
+}
 # The sinks of a net as {pin x y} (pin as the timer names it, the cell's centre in DBU), or
 # "skip" when one of them is a tile's or macro's pin or a clock pin.
 proc eco_net_sink_list {net} {
@@ -346,83 +346,6 @@ foreach entry [eco_slew_nets $slew_target] {
 }
 utl::info FLW 806 "ECO split: $split_nets nets, $split_buffers buffers."
 eco_route_report "after splits"
-
-# SLEW: FAR SINKS OF REGISTERS BEHIND A BUFFER
-# A register whose net reaches sinks over ECO_REGISTER_REACH_UM away and misses the slew target
-# had no remedy left in trial e19: the psum buffer's read registers read_data[84], [89] and [90]
-# in the spine, sized to SDFHx2, found no room in the row and went back to SDFHx1 (543 ps at
-# _13065_/A, 66 um away in the west column channel, and 493 ps at the scan input of
-# west_data[216] on the same net, 17 um away), and weight_half's SDFHx4 drives buffers 73 to
-# 117 um west of it at 386 to 412 ps. Such a register now keeps its size and its near sinks;
-# its far sinks go behind one ECO_REGISTER_BUFFER_CELL at the register's place, which is sized
-# up like the drivers above until the far sinks meet the target. In trial e17 the whole
-# weight_half net went behind a buffer at the centre of its sinks, so that the register still
-# drove the long wire and the buffer added a stage to every sink; setup fell to -118.3 ps.
-# Nets that reach a clock pin, a tile or a macro are left alone.
-proc eco_load_driver_cell {pin} {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  return [get_cells -of_objects $driver]
-}
-set register_buffers 0
-set register_short {}
-if {$::env(ECO_REGISTER_BUFFER_CELL) ne ""} {
-  set reach_dbu [expr {$::env(ECO_REGISTER_REACH_UM) * $dbu}]
-  set register_index 0
-  foreach entry [eco_slew_nets $slew_target 1] {
-    set net_name [lindex $entry 0]
-    set net [eco_find_net $net_name]
-    if {$net eq "NULL"} continue
-    set reg [[$net getFirstOutput] getInst]
-    set rbox [$reg getBBox]
-    set rx [expr {([$rbox xMin] + [$rbox xMax]) / 2}]
-    set ry [expr {([$rbox yMin] + [$rbox yMax]) / 2}]
-    set sinks [eco_net_sink_list $net]
-    set skip [expr {$sinks eq "skip"}]
-    set far {}
-    if {!$skip} {
-      foreach sink $sinks {
-        lassign $sink sink_pin sx sy
-        if {abs($sx - $rx) + abs($sy - $ry) > $reach_dbu} { lappend far $sink_pin }
-      }
-    }
-    if {$skip || ![llength $far]} {
-      lappend register_short [$reg getName]
-      continue
-    }
-    set pins [get_pins -quiet $far]
-    if {[llength $pins] != [llength $far]} {
-      utl::error FLW 813 "ECO register buffer: [llength $pins] of [llength $far] far sinks of $net_name found by the timer."
-    }
-    while {[$block findInst ecoreg_$register_index] ne "NULL"
-           || [$block findNet ecoregnet_$register_index] ne "NULL"} {
-      incr register_index
-    }
-    set name ecoreg_$register_index
-    insert_buffer -buffer_cell $::env(ECO_REGISTER_BUFFER_CELL) -load_pins $pins \
-      -location [list [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] \
-      -buffer_name $name -net_name ecoregnet_$register_index
-    # insert_buffer adds a number to the names it is given, so the buffer is found from its load.
-    set buffer [eco_load_driver_cell [lindex $pins 0]]
-    set buffer_net [get_nets -of_objects [lindex $pins 0]]
-    set met [expr {[eco_net_worst_slew $buffer_net] <= $slew_target}]
-    if {!$met} {
-      foreach size [eco_larger_sizes [[sta::sta_to_db_inst $buffer] getMaster]] {
-        replace_cell $buffer $size
-        if {[eco_net_worst_slew $buffer_net] <= $slew_target} {
-          set met 1
-          break
-        }
-      }
-    }
-    incr register_buffers
-    utl::info FLW 814 [format "ECO register buffer: %s drives %d of its sinks over %s um away through %s (%s), %s." \
-      [$reg getName] [llength $far] $::env(ECO_REGISTER_REACH_UM) [get_full_name $buffer] \
-      [get_property $buffer ref_name] [expr {$met ? "target met" : "still over the target"}]]
-  }
-}
-utl::info FLW 815 "ECO: $register_buffers register nets given a buffer for their far sinks;\
-  [llength $register_short] over the target without far sinks or with a tile or clock sink: $register_short"
-eco_route_report "after register buffers"
 
 # HOLD AND SETUP
 # Hold cells go to their loads (hold_cells.tcl); setup is repaired by sizing and flavour only,
@@ -534,7 +457,11 @@ eco_route_report "after hold cells at the pin"
 # gate whose enable misses ECO_ENABLE_SLACK_PS of setup and whose driver is over
 # ECO_ENABLE_REACH_UM away gets an ECO_ENABLE_CELL halfway along an L from the driver to the
 # gate, the first of the two L's whose halfway point lies in a row, off every macro and tile;
-# the driver keeps its other sinks. The setup repair below then sizes it with the rest.
+# the driver keeps its other sinks. The setup repair below then sizes it with the rest. In
+# trial e23, with 20 ps, the weight gate of g_weight_stage[0] and the activation gate (-4.6
+# and +4.0 ps in the session) went to +8.1 and +7.3 ps at sign-off's SS, but the weight gate
+# of g_weight_stage[1] (+14.1 ps, its enable on a BUFx4f with a second sink, the repeater
+# sized to BUFx6f) fell to -17.9 ps, so only enables under 10 ps get one.
 proc eco_point_in_rows {x y} {
   set block [ord::get_db_block]
   set in_row 0
@@ -912,6 +839,81 @@ proc eco_legalize {} {
   detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
+# FAR SINKS OF A REGISTER WITHOUT ROOM BEHIND A BUFFER
+# A register sized for slew that finds no room at its place went back to its former master in
+# legalization, and its net missed the slew limit as before: in trial e19 the psum buffer's read
+# registers read_data[84], [89] and [90] in the spine read 543 ps at _13065_/A, 66 um away in
+# the west column channel, and 493 ps at the scan input of west_data[216], 17 um away on the
+# same net. Such a register now goes back to its former master here, and its sinks over
+# ECO_REGISTER_REACH_UM away go behind one ECO_REGISTER_BUFFER_CELL placed at once beside it,
+# with room made in the nearest row within ECO_NEW_REACH_UM (eco_place_new); the near sinks
+# stay on the register. Where there is no room for the buffer either, the buffer is taken out
+# again and the register keeps its net as it was. Trial e23 gave every register that missed
+# the target a buffer instead of a larger size, in the repair session: skid_data[180]'s
+# buffer found no room in the west column channel and went 71.6 um away (494 ps once routed),
+# and weight_half's BUFx4f, sized from the placement estimate, read 576 ps at SS and setup
+# fell to -41.8 ps on the east write registers; the read registers' buffers went beside them
+# and met the limit.
+set register_buffers 0
+set register_unbuffered {}
+if {$::env(ECO_REGISTER_BUFFER_CELL) ne ""} {
+  set reach_dbu [expr {$::env(ECO_REGISTER_REACH_UM) * $dbu}]
+  foreach name $registers_short {
+    set inst [$block findInst $name]
+    eco_send_back $inst
+    dict unset ::eco_evictable $name
+    lassign [lindex [dict get $before $name] 1] x0 y0
+    set rbox [$inst getBBox]
+    set rx [expr {([$rbox xMin] + [$rbox xMax]) / 2}]
+    set ry [expr {([$rbox yMin] + [$rbox yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set sinks [eco_net_sink_list [$iterm getNet]]
+      if {$sinks eq "skip"} continue
+      set far {}
+      foreach sink $sinks {
+        lassign $sink sink_pin sx sy
+        if {abs($sx - $rx) + abs($sy - $ry) > $reach_dbu} { lappend far $sink_pin }
+      }
+      if {![llength $far]} continue
+      set pins [get_pins -quiet $far]
+      if {[llength $pins] != [llength $far]} {
+        utl::error FLW 813 "ECO register buffer: [llength $pins] of [llength $far] far sinks of $name found by the timer."
+      }
+      insert_buffer -buffer_cell $::env(ECO_REGISTER_BUFFER_CELL) -load_pins $pins \
+        -location [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]] \
+        -buffer_name ecoreg -net_name ecoregnet
+      # insert_buffer adds a number to the names it is given, so the buffer is found from its load.
+      set buffer_cell [eco_load_driver_cell [lindex $pins 0]]
+      set buffer [sta::sta_to_db_inst $buffer_cell]
+      set buffer_name [$buffer getName]
+      set shifted [eco_place_new $buffer $x0 $y0 $row_index]
+      if {$shifted eq "fail"} {
+        remove_buffers $buffer_cell
+        if {[$block findInst $buffer_name] ne "NULL"} {
+          utl::error FLW 820 "ECO register buffer: $buffer_name, without room, could not be taken out again."
+        }
+        lappend register_unbuffered $name
+        continue
+      }
+      dict lappend row_index [[$buffer getBBox] yMin] $buffer
+      dict set ::eco_roomed $buffer_name $buffer
+      foreach other $shifted {
+        dict set ::eco_roomed [$other getName] $other
+        if {[lsearch -exact $changed $other] < 0} { lappend changed $other }
+      }
+      lappend changed $buffer
+      incr register_buffers
+      lassign [$buffer getLocation] bx by
+      utl::info FLW 814 [format "ECO register buffer: %s, without room for its larger size, drives %d of its sinks over %s um away through %s (%s) at (%.1f, %.1f) um." \
+        $name [llength $far] $::env(ECO_REGISTER_REACH_UM) $buffer_name [[$buffer getMaster] getName] \
+        [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
+    }
+  }
+}
+utl::info FLW 815 "ECO: $register_buffers buffers for the far sinks of registers without room;\
+  registers without room for the buffer either: $register_unbuffered"
+
 eco_legalize
 # How far legalization took the changed cells from where the repair put them.
 set far 0
