@@ -1179,11 +1179,27 @@ and by reading the scripts.
        trying ``hold8553``), and the estimate of that 4-pin net from the
        west edge reads its wire twice too slow, so the hold repair
        counted the endpoint met.
-     - Open. Reading the routed parasitics again after each repair for the
-       nets whose pins are unchanged, the others from placement (trial
-       e22), left 945 nets to the estimate after the hold repair, which
-       then read hold -50.1 ps at FF (the estimate alone reads -39.1 ps at
-       FF on the base database); a plain second read of the whole SPEF
-       annotates the nets the repair split with their former pins (trial
-       e7). What remains is a hold margin on the port buffers' nets, or
-       hold repair on the routed database after the route.
+     - Fixed in commit 8776900: each endpoint under the hold margin before
+       the hold repair, by the routed wires, is counted again after it from
+       that slack plus the delay of the new hold cells on its worst path;
+       where that is still under the margin, hold cells go in at its pin
+       (FLW 816). In trial e23 the repair had left 37 of 564 such endpoints
+       with no new cell on their path, ``stage[386]`` among them, and each
+       got one HB1xp67; sign-off met hold at every corner (+5.3 / +9.1 /
+       +5.5 ps at SS / TT / FF). Reading the routed parasitics again after
+       each repair for the nets whose pins are unchanged (trial e22) had
+       left 945 nets to the estimate and read hold -50.1 ps at FF.
+   * - R11
+     - Cells that the repair stage adds are sized and timed from the
+       placement estimate and placed where legalization finds room. In
+       trial e23 a BUFx4f on ``weight_half``'s far sinks, which the
+       estimate read within the slew target, read 576 ps once routed and
+       cost 41.8 ps of setup, and the buffer of ``skid_data[180]`` went
+       71.6 um from its register (494 ps). In the clean-checkout run of
+       commit 8776900, the hold cell ``hold12668`` went 57.8 um from its
+       load and reads 605 ps of slew and 25.7 fF against 23.04 fF. The
+       guard lists such cells (FLW 809) but leaves them where they are.
+     - Open. Since commit a4880cf a register gets a buffer only when it
+       has no room for its larger size, and the buffer is placed beside
+       it at once or taken out again (trial e24, not finished). New hold
+       cells far from their loads are not handled yet.

@@ -541,7 +541,7 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 0
      - 64,012
      - neva_mac_eco.rst
-   * - top, ``make top-eco`` of commit 3b52bcb (former guides for rerouted nets), trial e19, 8 threads; routed picture, figures recorded in signoff.csv
+   * - top, ``make top-eco`` of commit 3b52bcb (former guides for rerouted nets), trial e19, 8 threads; figures recorded in signoff.csv
      - neva_mac
      - sign-off (see the record; slack, electrical, goals open)
      - -6.2
@@ -581,6 +581,36 @@ routing overflow, DRC the router's violations. Area is the die area.
      - n/a
      - 64,012
      - neva_mac_eco.rst
+   * - top, ``make top-eco`` of commit 8776900 (hold cells at the pin, enable repeaters under 20 ps, register buffers in place of larger sizes), trial e23, 8 threads
+     - neva_mac
+     - sign-off from a copy of the repository (hold met; setup and slew lost against e19; see the record)
+     - -41.8
+     - -123.1
+     - +5.5 (+5.3 at SS)
+     - n/a
+     - 0
+     - 64,012
+     - neva_mac_eco.rst
+   * - top, ``make top-eco`` of commit a4880cf (register buffers only without room, enable repeaters under 10 ps), trial e24, 8 threads
+     - neva_mac
+     - detailed route, stopped at the end of the session in the third round for the violations left (2 violations)
+     - +4.9 (session)
+     - 0.0 (session)
+     - +9.0 at FF (session)
+     - n/a
+     - 2
+     - 64,012
+     - neva_mac_eco.rst
+   * - ``make signoff`` in a clean clone of commit 8776900 (tile and top, the top's ECO as in trial e23), 6 threads, ECO 8; routed picture
+     - both
+     - sign-off (tile SIGNOFF PASS; top: slack and electrical open)
+     - -4.6
+     - -4.6
+     - met (every corner)
+     - n/a
+     - 0
+     - 64,012
+     - make_signoff.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the

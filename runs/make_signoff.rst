@@ -261,3 +261,32 @@ top came out worse than release 1.0 in setup and routing, so no release was
 made from this run: ``signoff run --release`` and ``make handoff`` were not
 run on it, and release 1.0 stands. The cause and the withdrawal of its
 changes are in the record "neva_mac routing", Twelfth routed run.
+
+Commit 8776900
+--------------
+
+``make signoff`` ran in a fresh clone of commit 8776900 with an empty build
+folder (from 22:17 UTC, on seven cores beside a trial; the top's flow on
+six threads, its ECO on eight). The tile:
+
+.. code-block:: text
+
+   SIGNOFF PASS mac_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Its ``record`` check found the figures equal to ``runs/signoff.csv``. The
+lock item reads N/A in a clone outside the working folder. The top's base
+flow did not give the seventeenth routed run's database (a different
+``5_route.odb``; its repair stage started from setup -63.1 ps and hold
+-11.2 / -7.6 ps at SS / FF, against -75.6, -9.1 and -5.8 ps there). Its
+``make top-eco`` (the chain of trial e23: hold cells at 46 pins, three
+enable repeaters, six register buffers) routed to 0 violations after two
+stops on pins without access (DRT-1231) and read setup -4.3 ps, hold
++5.7 ps and 26 slew misses in its flavour ECO. Sign-off of the top:
+
+.. code-block:: text
+
+   OPEN  slack        setup -4.6 ps at SS, fill_valid into the weight gate of g_weight_stage[1]
+                      (1 of 12,665 endpoints); hold met at every corner
+   OPEN  electrical   slew 26 pins at SS (worst res_data[125]/SI 612 ps, hold12668/Y 605 ps),
+                      10 at TT; capacitance 1 pin (hold12668/Y 25.7 fF against 23.04 fF)
+   PASS  routing, lvs, ir, clocks, bench, coverage, equiv, gatesim, mutants and the rest

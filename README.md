@@ -12,6 +12,9 @@ stage for the vector unit's return bus.
 
 <img src="runs/neva_mac_routed.png" width="480" alt="neva_mac routed: eight tiles around the SRAM spine">
 
+The layout is the top of the clean-checkout `make signoff` of commit 8776900
+(runs/make_signoff.rst, Commit 8776900).
+
 **Release 1.0 (commit d526841, tag `v1.0`): the top is not signed off.**
 `make signoff` ran once in a clean clone of the release commit
 (runs/make_signoff.rst, Release 1.0). The tile reads `SIGNOFF PASS mac_tile`
@@ -121,7 +124,24 @@ clock-gate enables fed by `fill_valid` (TT met), hold -5.4 / -5.8 /
 (slack, electrical and goals open), every miss in `signoff/pending`, and
 its figures recorded in runs/signoff.csv. A second repair pass on e19's
 routed database (trial e20) did worse and is off by default.
-None of these is a clean-checkout run or part of the release.
+Since commit 8776900 the repair stage puts hold cells at the pins of
+endpoints whose slack its hold repair had read from the placement
+estimate (design review R10), and a repeater halfway along a long
+clock-gate enable; `make top-eco` of that commit (trial e23) met hold at
+every corner (+5.3 / +9.1 / +5.5 ps at SS / TT / FF), but lost setup
+(-41.8 ps) and slew (40 pins at SS) to buffers it had put on registers'
+nets in place of larger sizes. Commit a4880cf keeps the hold cells, sizes
+registers as before and gives a buffer only to a register that finds no
+room for its larger size, and adds an enable repeater only under 10 ps
+(trial e24, runs/neva_mac_eco.rst, Hold cells at the pin, enable
+repeaters and register buffers). runs/signoff.csv still holds e19's
+figures. A clean-checkout `make signoff` of commit 8776900 signed off
+the tile (`SIGNOFF PASS mac_tile`) and left the top, on a base database
+of its own, at setup -4.6 ps on one clock-gate enable with hold met at
+every corner and 26 slew misses at SS (runs/make_signoff.rst, Commit
+8776900).
+Apart from that run, none of these is a clean-checkout run or part of the
+release.
 
 ## Targets and results
 
@@ -147,7 +167,7 @@ otherwise.
 | flat timing across the tile boundary | >= 0 | setup +63.6 ps into the tiles (SS); hold +44.1 ps into and -0.5 ps out of them (FF); top-level paths fail as in sign-off, hold -71.7 ps at SS. Seventeenth routed run: setup +76.7 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -41.2 ps, hold -52.4 ps at SS, -12.1 ps at FF). Trial e5c: setup +76.4 ps into the tiles (SS), hold +40.1 ps into and +13.5 ps out of them (FF); top-level port paths fail (setup -22.7 ps, hold -10.6 ps at SS, -9.9 ps at FF). Trial e9: setup +76.0 ps into the tiles (SS), hold +40.4 ps into and +16.4 ps out of them (FF); top-level port paths fail (setup -5.6 ps, hold -2.2 ps at SS, -4.0 ps at FF). Trial e18: setup +78.2 ps into the tiles (SS), hold +40.0 ps into and +16.8 ps out of them (FF); top-level paths fail (setup -130.6 ps, hold -10.1 ps at SS, -9.5 ps at FF). Trial e19: setup +77.6 ps into the tiles (SS), hold +40.1 ps into and +16.8 ps out of them (FF); top-level paths fail (setup -0.2 ps, hold -9.9 ps at SS, -9.6 ps at FF) | `make flat-timing` |
 | scan flush | every chain | tile 2 chains, top 16 chains (2,408 shift cycles), 0 mismatches; top again on trials e5c, e9, e18 and e19, 0 mismatches | `make scan-flush` |
 | mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 (four of the tile's control mutants only by the tile's own bench) | signoff `mutants` |
-| `make signoff` from a clean checkout | every level signed off | release run: tile SIGNOFF PASS, top SIGNOFF FAIL | runs/make_signoff.rst |
+| `make signoff` from a clean checkout | every level signed off | release run: tile SIGNOFF PASS, top SIGNOFF FAIL; commit 8776900: tile SIGNOFF PASS, top setup -4.6 ps on one clock-gate enable, hold met, 26 slew and 1 capacitance miss at SS (slack and electrical open) | runs/make_signoff.rst |
 | RTL coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile 100% and 100% | signoff `coverage` |
 
 Figures of the SRAM macros rest on their typical-only views and are
@@ -215,7 +235,13 @@ its figure and reason. The larger ones:
   hold repair counted it met, its timer having fallen back to the
   placement estimate for that net (design review R10). The chain of commit
   39019dc (trial e18) had missed setup by 130.6 ps on nets its incremental
-  route took round the full grid (design review R8).
+  route took round the full grid (design review R8). With hold cells at
+  the pins that the hold repair misread and repeaters on the enables
+  (commit 8776900, trial e23), hold is met at every corner and the two
+  enables pass (+8.1 and +7.3 ps), but the enable of the other weight gate
+  lost 32 ps to its repeater and `weight_half`'s new buffer cost 41.8 ps on
+  the east write registers; trial e24 (commit a4880cf) is the chain
+  without those two.
 - Slew: 12 pins over 320 ps at SS with `make top-eco` (trial e19; 64 in
   trial e18, 168 in trial e9), all on nets driven by registers: the psum
   buffer's read registers in the spine, which found no room for a larger
@@ -223,7 +249,11 @@ its figure and reason. The larger ones:
   of its net cost 118 ps of setup in trial e17), and scan inputs of the
   weight and psum buffers. The repair stage makes room in the row for
   larger sizes, which took the INVx1 pins from 73 (e9) to 31 (e18) and 0
-  (e19), and splits the load-enable net (64 pins in trial e9).
+  (e19), and splits the load-enable net (64 pins in trial e9). A buffer
+  beside each psum read register for its far sink met the limit in trial
+  e23; the same buffer on `weight_half`, sized from the estimate, read
+  576 ps once routed, and one in the west column channel found no room and
+  went 71.6 um away.
   366 pins over 320 ps at SS in the seventeenth run (459 before the
   split). Read with the flow's own extraction, about half of the pins over
   lie on nets of two to four sinks in and beside the west column channel:
