@@ -593,12 +593,12 @@ routing overflow, DRC the router's violations. Area is the die area.
      - neva_mac_eco.rst
    * - top, ``make top-eco`` of commit a4880cf (register buffers only without room, enable repeaters under 10 ps), trial e24, 8 threads
      - neva_mac
-     - detailed route, stopped at the end of the session in the third round for the violations left (2 violations)
+     - detailed route, stopped at the end of the session in the third round for the violations left
      - +4.9 (session)
      - 0.0 (session)
      - +9.0 at FF (session)
      - n/a
-     - 2
+     - 33 when stopped (2 after the first two rounds)
      - 64,012
      - neva_mac_eco.rst
    * - ``make signoff`` in a clean clone of commit 8776900 (tile and top, the top's ECO as in trial e23), 6 threads, ECO 8; routed picture

@@ -289,4 +289,29 @@ stops on pins without access (DRT-1231) and read setup -4.3 ps, hold
                       (1 of 12,665 endpoints); hold met at every corner
    OPEN  electrical   slew 26 pins at SS (worst res_data[125]/SI 612 ps, hold12668/Y 605 ps),
                       10 at TT; capacitance 1 pin (hold12668/Y 25.7 fF against 23.04 fF)
-   PASS  routing, lvs, ir, clocks, bench, coverage, equiv, gatesim, mutants and the rest
+   OPEN  goals        die area 64,012.03 um2 against 64,012 (limit misstated, pending)
+   PASS  routing, lvs, drc, ir, clocks, bench, coverage, equiv, gatesim, mutants and the rest
+   SIGNOFF OPEN neva_mac (not signed off): 26 passed; open: slack, electrical, goals;
+     not applicable: lock, frozen, antenna, rebuilt, faults
+
+The open items are those of the pending rows, which describe trial e19;
+the figures differ (e19: setup -6.2 ps on two enables, hold -7.0 ps, 12
+slew pins). The worst slew pins are the scan input of
+``res_data[125]`` and ``hold12668``, a hold cell that legalization took
+57.8 um from where the repair put it (FLW 809; design review R11).
+
+The project's checks in the same pass:
+
+.. code-block:: text
+
+   SLICE REPORT PASS
+   CHECK PASS                          (tile floorplan)
+   44 passed, 0 failed                 (top floorplan check)
+   SLVT SHARE PASS: 0.31% SLVT (72 of 23593 cells), at most 28%
+   SLVT SHARE PASS: 4.26% SLVT (1053 of 24744 cells), at most 28%
+   RESET XCHECK PASS: 111 checks over two resets of 4 edges
+   SCAN FLUSH PASS: 2 chains, 1738 shift cycles at 5.0 ns        (tile)
+
+The run was stopped at the end of the session during the top's scan
+flush, so the top's scan flush and flat timing have no verdict from this
+pass, and ``make signoff`` no exit status. No release was made from it.

@@ -139,7 +139,9 @@ figures. A clean-checkout `make signoff` of commit 8776900 signed off
 the tile (`SIGNOFF PASS mac_tile`) and left the top, on a base database
 of its own, at setup -4.6 ps on one clock-gate enable with hold met at
 every corner and 26 slew misses at SS (runs/make_signoff.rst, Commit
-8776900).
+8776900); it was stopped before the top's scan flush and flat timing had
+finished. Trial e24 (commit a4880cf) was stopped in its detailed route,
+so that commit has no sign-off figures.
 Apart from that run, none of these is a clean-checkout run or part of the
 release.
 
