@@ -196,8 +196,8 @@ misses at SS (record "neva_mac ECO on the routed top").
   cells go in at its pin, one at a time, each one's delay read off the
   path, at most three (``ECO_HOLD_PIN_CELL``, ``ECO_HOLD_PIN_CELLS``), and
   none once the pin's setup slack is under 30 ps
-* clock-gate enables: a clock gate whose enable misses 20 ps of setup
-  (``ECO_ENABLE_SLACK_PS``) and whose driver is over 40 um away
+* clock-gate enables: a clock gate whose enable has less than 10 ps of setup
+  slack (``ECO_ENABLE_SLACK_PS``) and whose driver is over 40 um away
   (``ECO_ENABLE_REACH_UM``) gets a BUFx4f (SLVT) halfway along an L from the
   driver to the gate, the first L whose halfway point lies in a row off
   every tile and SRAM (``ECO_ENABLE_CELL``). The gates sit at the root of

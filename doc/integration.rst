@@ -349,8 +349,15 @@ Supply nets are ``VDD`` and ``VSS``.
 
 * Tiles have M1 and M2 rails and M5 straps, with their supply pins on M5.
 * The top has the same rails and M5 straps (0.12 um, 2.16 um pitch), and a
-  mesh of M8 and M9 straps over the whole die (1.6 um wide, 12.96 um pitch).
-  Via stacks join the mesh to the tiles', SRAMs' and its own M5 straps through
+  mesh of M8 and M9 straps over the whole die.
+* The vertical M9 straps are 2 um wide, 1.24 um apart, with a strap of each
+  net every 6.48 um.
+* On M8, a band of five 0.64 um straps (VSS, VDD, VSS, VDD, VSS, 1.7 um
+  pitch) crosses each tile row, centred on the middle of the tiles' supply
+  pins (y = 50.76 and 160.92 um). Between the bands, pairs of 2 um straps
+  repeat every 6.48 um and keep 1.2 um clear of the bands and the tiles'
+  edges.
+* Via stacks join the mesh to the tiles', SRAMs' and its own M5 straps through
   M6 and M7, which carry no straps. SRAM supply pins (M4) are reached from M5
   straps.
 * The chip connects to the M9 straps. The top's LEF abstract shows supply

@@ -165,10 +165,12 @@ A header with any other type has no payload and is dropped.
    * - 13
      - clear ``err_replay_count``
 
-The replay limit is taken by each job when it starts, so a running job keeps
-its limit. A clear acts in the cycle after the header is taken. If a new error
-or replay happens in the same cycle as its clear, the new event wins:
-``err_flag`` stays 1, and the count restarts at 1.
+Every CONFIG packet sets the replay limit, including one sent only to clear.
+A job takes the limit when its first block-chunk is taken into the schedule,
+so a running job keeps its limit. A clear takes effect at the edge after the
+one at which its header is taken. If a new error or replay takes effect at that
+same edge, the new event wins. ``err_flag`` then stays 1, and the count
+restarts at 1.
 
 .. list-table:: JOB (no payload)
    :header-rows: 1
@@ -256,17 +258,19 @@ the block-chunks use them. Chunks carry no address: the n-th weight chunk sent
 is the weight chunk of the n-th pass, over all jobs, and likewise for
 activation chunks and block-chunks.
 
-The source must keep these rules. A stream that breaks them can hang the fill
-port or compute on the wrong data, with clean status.
+The source must keep these rules. A stream that breaks rule 1, 2, 3 or 5 can
+hang the fill port or compute on the wrong data, with clean status. Rule 4 only
+sets the rate.
 
 1. A job's JOB header comes before its data.
 2. Weight chunks and activation chunks are each sent in the order of use.
 3. No packet of weight chunk j+2 is sent before the last ACT packet of every
    block-chunk of pass j, and no ACT packet of activation chunk i+2 is sent
    before the last WEIGHT packet of the pass that block-chunk i belongs to.
-4. To keep one block every 272 cycles in one-block jobs, activation and
-   weight packets of a chunk are interleaved, at least one ACT packet for each
-   8 weight payload beats.
+4. To keep one block-chunk every 272 cycles, weight chunk k is sent
+   interleaved with activation chunk (k, 0). Each ACT packet is followed by
+   the next 8 weight payload beats, in WEIGHT packets of 2 to 8 beats. The
+   other activation chunks of pass k follow.
 5. The JOB header of job n+2 is sent only after the last ACT and WEIGHT
    packet of job n.
 
@@ -341,26 +345,27 @@ slots are a pool shared by all blocks: a block-chunk takes a free slot for its
 new psums when it starts, gives its old slot back when its window closes, and
 a final slot is given back when its last beat has been taken. The array waits
 only when no slot is free. The preload has priority on the psum buffers' read
-port, so a result beat can wait up to 16 cycles for its read.
+port, so a result beat can wait up to 16 cycles for its read. Two beats of a
+block can therefore move up to 20 cycles apart while ``res_ready`` is high.
 
 Throughput
 ----------
 
-In a one-block job the array takes 272 cycles per block-chunk (256 steps, then
-16 cycles of drain and preload), when the fill stream keeps rule 4 and
-``res_ready`` is high. The testbench measures it as the interval between the
-first result beats of two identical one-block jobs of 32 chunks sent back to
-back, divided by 32.
+When the fill stream keeps rule 4 and ``res_ready`` is high, every
+block-chunk takes 272 cycles (256 steps, then 16 cycles of drain and preload),
+in jobs of any B. The testbench measures it as the interval between the first
+result beats of two identical one-block jobs of 32 chunks sent back to back,
+divided by 32.
 
-In a job of B blocks each block-chunk also takes 272 cycles. The fill port
-then has B·272 cycles for each weight chunk, so it is never the limit.
+A WEIGHT packet whose bank is still held stops the port, and every ACT packet
+behind it, until that bank is free.
 
 Reset
 -----
 
 ``rst_n`` is asynchronous and both of its edges are synchronized inside
 Neva-MAC, so every output changes only after a rising edge of ``clk``. The clock
-must run during reset.
+must run during reset and may stop at any other time.
 
 Let edge e0 be the first rising edge at which ``rst_n`` is seen low.
 
@@ -388,3 +393,6 @@ Scan
 ``scan_en`` = 1 shifts every chain one bit a cycle from ``scan_in[i]`` to
 ``scan_out[i]``. The shift clock is 200 MHz (5.0 ns). Chains are formed after
 placement. Functional behaviour assumes ``scan_en`` = 0.
+
+After a shift the state is undefined until a reset, and ``pt_out_data`` until
+the next beat with ``pt_in_valid`` high.

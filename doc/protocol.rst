@@ -430,8 +430,8 @@ testbench. Job sizes are those of the real design.
      - three results in job order, clean status
    * - JOB headers against rule 5
      - four one-block jobs of one chunk, stream JOB 0 to JOB 3, then the data
-     - ``fill_ready`` stays low with JOB 3 offered, no result beat within
-       2,000 cycles (a documented hang)
+     - JOB 3 is taken, and ``fill_ready`` stays low with job 0's first data
+       beat offered, no result beat within 2,000 cycles (a documented hang)
    * - weight chunk k+2 within rule 3 (case a)
      - two-block job of 3 chunks, stream W0, W1, A(0, 0), A(0, 1), W2, then the
        rest, FAULT mode 1 on block 1 chunk 0, limit 1
