@@ -441,8 +441,8 @@ M8 and M9 carry only power, so their straps are as wide as the deck allows:
 the deck asks it of every pair of long M8 or M9 edges whatever the width
 (M8.S.8, M9.S.8), so straps of the two nets stand 1.24 um apart. Each net has
 a strap every 6.48 um on both layers, which gives each net 31% of the layer
-(1.3 ohm a square, 2.5 times less than before). A 16 um pad now sits over
-two or three straps of its own net.
+(1.3 ohm a square). A 16 um pad sits over two or three straps of its own
+net.
 
 Stacks
 ~~~~~~
@@ -464,8 +464,7 @@ channel's straps would then run into the tiles. A tile's pins still get a
 stack at every wide strap, about every 6.5 um, which feeds the current that
 the tile's cells really draw along the pin.
 
-Over each 128x64 SRAM, the wide straps give 20 stacks of each net (8 and 12
-before) on the four M5 straps of each net over it. The nearest of these lie
+Over each 128x64 SRAM, the wide straps give 20 stacks of each net on the four M5 straps of each net over it. The nearest of these lie
 0.7 to 1.5 um from the middle of the bars. The tile needs no change: with its 0.12 um M5 pins the top
 alone stays under 2.2%.
 
