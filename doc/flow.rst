@@ -220,8 +220,10 @@ misses at SS (record "neva_mac ECO on the routed top").
   far (at most twelve rounds); a new cell (hold cell, split buffer or one
   of the buffers above) that
   legalization moves more than 5 um goes back within 15 um of where the
-  repair put it, with room made in the nearest row that has it, and the new
-  cells still farther are listed. Room is made by shifting at most ten cells
+  repair put it, with room made in the nearest row that has room straight
+  above or below it, or else at the nearest spot along the rows within the
+  same 15 um, tried in 1 um steps (``ECO_NEW_STEP_UM``), and the new cells
+  still farther are listed. Room is made by shifting at most ten cells
   a side along the row into the nearest free sites, each by at most the
   width the cell grew; changed cells not yet held count as absent and are
   legalized again, and the former places of resized cells stay free for

@@ -734,20 +734,35 @@ proc eco_place_new {inst x y index} {
   set block [ord::get_db_block]
   set width [[$inst getMaster] getWidth]
   set reach [expr {$::env(ECO_NEW_REACH_UM) * [$block getDbUnitsPerMicron]}]
-  set rows {}
+  set step [expr {$::env(ECO_NEW_STEP_UM) * [$block getDbUnitsPerMicron]}]
+  set above {}
+  set aside {}
   foreach row [$block getRows] {
     set rbox [$row getBBox]
-    if {$x < [$rbox xMin] || $x + $width > [$rbox xMax]} continue
-    set distance [expr {abs([$rbox yMin] - $y)}]
-    if {$distance <= $reach} { lappend rows [list $distance $row] }
+    set dy [expr {abs([$rbox yMin] - $y)}]
+    if {$dy > $reach} continue
+    if {$x >= [$rbox xMin] && $x + $width <= [$rbox xMax]} {
+      lappend above [list $dy $row $x]
+    }
+    for {set dx $step} {$dy + $dx <= $reach} {set dx [expr {$dx + $step}]} {
+      foreach xc [list [expr {$x - $dx}] [expr {$x + $dx}]] {
+        if {$xc < [$rbox xMin] || $xc + $width > [$rbox xMax]} continue
+        lappend aside [list [expr {$dy + $dx}] $row $xc]
+      }
+    }
   }
+
+  # Straight above or below first, then off to the side, nearest first
+  # In the clean-checkout run of commit 8776900 the hold cell hold12668 found no room above or
+  # below its load in the west column channel, and legalization took it 57.8 um away (605 ps
+  # of slew), so places along the rows within the same reach are tried as well.
   lassign [$inst getLocation] x1 y1
   set orient1 [$inst getOrient]
-  foreach entry [lsort -integer -index 0 $rows] {
-    set row [lindex $entry 1]
+  foreach spot [concat [lsort -integer -index 0 $above] [lsort -integer -index 0 $aside]] {
+    lassign $spot distance row xc
     set rbox [$row getBBox]
     set site [[$row getSite] getWidth]
-    set xs [expr {[$rbox xMin] + (($x - [$rbox xMin]) / $site) * $site}]
+    set xs [expr {[$rbox xMin] + (($xc - [$rbox xMin]) / $site) * $site}]
     $inst setOrient [$row getOrient]
     set shifted [eco_make_room $inst $xs [$rbox yMin] 0 $index]
     if {$shifted ne "fail"} { return $shifted }
