@@ -77,4 +77,4 @@ max = 272
 
 [[goal]]
 figure = "die_area_um2"
-max = 64012
+max = 64012.04

@@ -296,9 +296,6 @@ its figure and reason. The larger ones:
   registers and load-or-hold logic stand and the psum read data from the
   spine come down. The fill gates are not placed by script yet (design
   review, C1).
-- The die-area goal (64,012 um2) rounds the frozen outline (302.4 x 211.68 um,
-  64,012.03 um2) down, so `goals` fails by 0.03 um2. The limit misstates the
-  outline; the row in `signoff/pending` says so.
 - The tile's four control mutants in `psum_valid` and `step_last_q` are caught
   only by the tile's own bench, which sign-off runs as an extra bench and
   which does not count at a release. Checks bound into each tile instance from
