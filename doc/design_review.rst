@@ -1199,7 +1199,12 @@ and by reading the scripts.
        commit 8776900, the hold cell ``hold12668`` went 57.8 um from its
        load and reads 605 ps of slew and 25.7 fF against 23.04 fF. The
        guard lists such cells (FLW 809) but leaves them where they are.
-     - Open. Since commit a4880cf a register gets a buffer only when it
-       has no room for its larger size, and the buffer is placed beside
-       it at once or taken out again (trial e24, not finished). New hold
-       cells far from their loads are not handled yet.
+     - Partly fixed. A register gets a buffer only when it has no room
+       for its larger size, and the buffer is placed beside it at once or
+       taken out again. A new cell that finds no room above or below its
+       place is tried along the rows within 15 um; in the clean-checkout
+       run of commit 8ccfae9 the farthest new cell stood 13.4 um from its
+       place, and capacitance was met. Repeaters and split buffers are
+       still sized from the placement estimate: there an enable repeater
+       took its gate from +6.5 to -0.5 ps, and a BUFx2 split buffer on 12
+       scan-enable pins across the west half read 368 ps.

@@ -611,6 +611,16 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 0
      - 64,012
      - make_signoff.rst
+   * - ``make signoff`` in a clean clone of commit 8ccfae9 on a new machine (ECO: new cells placed along the rows within 15 um), 6 threads, ECO 8; routed picture
+     - both
+     - sign-off (tile SIGNOFF PASS; top: slack and electrical open), own checks (flat timing fails on port paths)
+     - -0.5
+     - -0.5
+     - +8.1
+     - n/a
+     - 0
+     - 64,012
+     - make_signoff.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the

@@ -315,3 +315,80 @@ The project's checks in the same pass:
 The run was stopped at the end of the session during the top's scan
 flush, so the top's scan flush and flat timing have no verdict from this
 pass, and ``make signoff`` no exit status. No release was made from it.
+
+Commit 8ccfae9
+--------------
+
+``make signoff`` ran in a fresh clone with an empty build folder on a
+new machine, on eight cores (the tile on eight threads, the top's flow on
+six, its ECO on eight). The clone was made at commit 241fd47 and moved to
+commit 8ccfae9 while the tile was being built, before the top's flow
+started; the two commits differ in documents and in the top's ECO stage
+only. The tile:
+
+.. code-block:: text
+
+   SIGNOFF PASS mac_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Its ``record`` check found the figures equal to ``runs/signoff.csv``, so
+the tile rebuilds exactly on this machine. The top's base flow ended its
+detailed route with one end-of-line violation on M4 between two psum
+buffer data nets at (188.5, 166.4) um, which the ECO's route cleared. Its
+``make top-eco`` gave 46 pins a hold cell, two clock-gate enables a
+repeater and the three psum read registers without room a buffer beside
+them. The new cells that legalization took over 5 um went back within
+13.4 um of where the repair put them (26 of 549; 57.8 um in the run of
+commit 8776900). The detailed route stopped twice on scan-enable pins
+without access (DRT-1231) and, started a third time, ended with no
+violation. Sign-off of the top:
+
+.. code-block:: text
+
+   OPEN  slack        setup -0.5 ps at SS, fill_valid into the activation gate's enable
+                      (1 of 12,665 endpoints); hold met at every corner (+9.3 / +10.4 / +8.1 ps)
+   OPEN  electrical   slew 17 pins at SS (worst u_header_gate/u_icg/SE 428 ps), 4 at TT, 1 at FF;
+                      capacitance met
+   OPEN  goals        die area 64,012.03 um2 against the limit of 64,012 that the clone held
+   PASS  routing, lvs, drc, ir (2.08%), clocks, bench, coverage, equiv, gatesim, mutants and the rest
+   SIGNOFF OPEN neva_mac (not signed off): 26 passed; open: slack, electrical, goals;
+     not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every failing item was in ``signoff/pending`` of the clone, which still
+described trial e19. The goal failed because the clone held the limit
+before it was corrected to 64,012.04 um2. Sign-off of the same databases
+from the working folder, with the corrected limit, the pending rows keyed
+by item and ``--record``, reads:
+
+.. code-block:: text
+
+   PASS  lock, goals and 25 more
+   OPEN  slack        setup/func/SS -0.5 ps
+   OPEN  electrical   slew/func/SS and slew/shift/SS 17 pins, slew/func/TT and slew/shift/TT 4,
+                      slew/func/FF and slew/shift/FF 1
+   SIGNOFF OPEN neva_mac (not signed off): 27 passed; open: slack, electrical;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are those in ``runs/signoff.csv``. The project's checks in the
+same pass:
+
+.. code-block:: text
+
+   SLICE REPORT PASS
+   CHECK PASS                          (tile floorplan)
+   44 passed, 0 failed                 (top floorplan check)
+   SLVT SHARE PASS: 0.31% SLVT (72 of 23593 cells), at most 28%
+   SLVT SHARE PASS: 4.19% SLVT (1037 of 24740 cells), at most 28%
+   RESET XCHECK PASS: 111 checks over two resets of 4 edges
+   SCAN FLUSH PASS: 2 chains, 1738 shift cycles at 5.0 ns        (tile)
+   SCAN FLUSH PASS: 16 chains, 2408 shift cycles at 5.0 ns       (top)
+   FLAT TIMING FAIL: func SS: setup WNS -27.5 ps
+   FLAT TIMING PASS: func FF, shift SS, shift FF
+
+Flat timing misses on the top's port paths (``fill_valid`` into the
+activation gate's enable, ``res_ready`` into the result buffer), where the
+flat run counts the port budgets from the mean clock arrival over the
+tiles' registers as well as the top's; across the tile boundary it reads
+setup +77.8 ps into and +434.0 ps out of the tiles at SS, and hold
++41.0 ps into and +15.9 ps out of them at FF. ``make signoff`` therefore
+exited with status 2, after 2 h 51 min (09:13 to 12:04 UTC). No release
+was made from this run.
