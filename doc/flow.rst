@@ -161,10 +161,11 @@ misses at SS (record "neva_mac ECO on the routed top").
   wires are not touched, so the detailed router keeps them)
 * slew: each driver whose net misses 288 ps (320 ps less 10%) at a load is
   sized up to the smallest larger cell of the same function, flavour and
-  pins that meets it, or the largest there is, in two passes; no repeater is
-  added, since a repeater on a net that crosses a tile has no row under it
-  and was legalized up to 57 um off in a trial (record "neva_mac ECO on the
-  routed top"); registers are not sized (every register with
+  pins that meets it, or the largest there is, in two passes; repeaters
+  are not added for this in general, since a repeater on a net that
+  crosses a tile has no row under it and was legalized up to 57 um off in
+  a trial (record "neva_mac ECO on the routed top"); registers are not
+  sized (every register with
   ``ECO_SIZE_REGISTERS=1``, but with all of them sized the west column
   channel did not route, trial e7)
 * slew, registers: a register whose net still misses the target keeps its
@@ -183,7 +184,17 @@ misses at SS (record "neva_mac ECO on the routed top").
   buffer's load-enable net, 58 sinks along 55 um of the west column
   channel, read 442 ps at SS even behind a BUFx12f on trial e9's database;
   a register's net of 15 sinks put behind one buffer cost 118 ps of setup
-  in trial e17)
+  in trial e17); each BUFx2 is then sized up like the drivers above,
+  since a group can spread across the die where the net is not a channel
+  (in the clean run of commit 8ccfae9 one drove 12 scan-enable pins from
+  x = 11.5 to 146 um and read 368 ps)
+* slew, long nets of one sink: a net that still misses the target at its
+  driver's largest size, with one sink over 40 um away and no register
+  driving it, gets a BUFx4f (``ECO_SLEW_REPEATER_CELL``) halfway along the
+  first L from driver to sink whose halfway point lies in a row off every
+  tile and SRAM, sized up like the drivers above (in the same run the input
+  buffer of one port, a BUFx16f, drove 167 um to its one sink and read
+  323 ps even at FF)
 * hold repair (10 ps margin, at most 2% more buffers), each new chain moved
   to its loads
 * hold cells at the pin: the resizer times a net from the placement
@@ -196,7 +207,7 @@ misses at SS (record "neva_mac ECO on the routed top").
   cells go in at its pin, one at a time, each one's delay read off the
   path, at most three (``ECO_HOLD_PIN_CELL``, ``ECO_HOLD_PIN_CELLS``), and
   none once the pin's setup slack is under 30 ps
-* clock-gate enables: a clock gate whose enable has less than 10 ps of setup
+* clock-gate enables: a clock gate whose enable has less than 5 ps of setup
   slack (``ECO_ENABLE_SLACK_PS``) and whose driver is over 40 um away
   (``ECO_ENABLE_REACH_UM``) gets a BUFx4f (SLVT) halfway along an L from the
   driver to the gate, the first L whose halfway point lies in a row off
@@ -204,7 +215,10 @@ misses at SS (record "neva_mac ECO on the routed top").
   their gated trees in the west column channel, their clock pins about
   220 ps ahead of the port registers' mean, and in trial e19 the fill
   decoder's enable reached the weight gate over 104 um with 166 ps of slew
-  at the pin and missed setup by 6.2 ps
+  at the pin and missed setup by 6.2 ps. The repeater is sized from the
+  placement estimate: enables at -4.6 and +4.0 ps in the session gained
+  12.7 and 3.3 ps at sign-off, and enables at +6.5 and +14.1 ps lost 7.0
+  and 32.0 ps, hence the threshold
 * setup repair by sizing and flavour only (3 ps margin), with no
   buffering, buffer removal, pin swap or cloning
 * only new and changed cells are legalized, every other cell held; a cell

@@ -224,40 +224,47 @@ proc eco_sizable_driver {net inst} {
 }
 set slew_limit $::env(ECO_SLEW_LIMIT_PS)
 set slew_target [expr {$slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+# Sizes the driver of the timer's net up until the net meets the target; returns
+# {sized met}.
+proc eco_size_for_slew {net target} {
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} { return {0 0} }
+  set cell [get_cells -of_objects $driver]
+  set inst [sta::sta_to_db_inst $cell]
+  set sizes [eco_larger_sizes [$inst getMaster]]
+  foreach size $sizes {
+    replace_cell $cell $size
+    if {[eco_net_worst_slew $net] <= $target} { return {1 1} }
+  }
+  return [list [expr {[llength $sizes] > 0}] 0]
+}
+# The sizing goes round the parasitics estimator, which then stops the next repair
+# (EST-0104, inconsistent parasitics state). The nets and their wires are unchanged, so the
+# estimate is made again and the routed wires' SPEF read over it once more.
+proc eco_parasitics_again {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::spef
+  }
+}
 set sized 0
 set short 0
 foreach pass {1 2} {
   set nets [eco_slew_nets $slew_target]
   utl::info FLW 984 [format "ECO slew pass %d: %d nets over %.0f ps at a load." $pass [llength $nets] $slew_target]
   set short 0
+  set short_nets {}
   foreach entry $nets {
-    set net [get_nets [lindex $entry 0]]
-    set driver [get_pins -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} continue
-    set cell [get_cells -of_objects $driver]
-    set inst [sta::sta_to_db_inst $cell]
-    set met 0
-    set sizes [eco_larger_sizes [$inst getMaster]]
-    foreach size $sizes {
-      replace_cell $cell $size
-      if {[eco_net_worst_slew $net] <= $slew_target} {
-        set met 1
-        break
-      }
+    lassign [eco_size_for_slew [get_nets [lindex $entry 0]] $slew_target] grown met
+    incr sized $grown
+    if {!$met} {
+      incr short
+      lappend short_nets [lindex $entry 0]
     }
-    if {[llength $sizes]} { incr sized }
-    if {!$met} { incr short }
   }
 }
 utl::info FLW 997 "ECO: $sized driver sizings for slew; $short nets still over the target after the second pass."
-
-# The sizing above goes round the parasitics estimator, which then stops the next repair
-# (EST-0104, inconsistent parasitics state). The nets and their wires are unchanged, so the
-# estimate is made again and the routed wires' SPEF read over it once more.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+eco_parasitics_again
 eco_route_report "after slew sizing"
 
 # SLEW: NETS OF MANY SINKS SPLIT
@@ -274,6 +281,7 @@ eco_route_report "after slew sizing"
 # hold cells are.
 set split_buffers 0
 set split_index 0
+set split_loads {}
 set split_nets 0
 # The database net of a name that the timer gave, escaped or not.
 proc eco_find_net {net_name} {
@@ -339,13 +347,111 @@ foreach entry [eco_slew_nets $slew_target] {
     insert_buffer -buffer_cell $::env(ECO_SPLIT_CELL) -load_pins $pins \
       -location [list [expr {$sx / [llength $part] / $dbu}] [expr {$sy / [llength $part] / $dbu}]] \
       -buffer_name ecosplit_$split_index -net_name ecosplitnet_$split_index
+    lappend split_loads [lindex $pins 0]
     incr split_buffers
   }
   incr split_nets
   utl::info FLW 805 "ECO split: $net_name, [llength $sinks] sinks in $count groups."
 }
 utl::info FLW 806 "ECO split: $split_nets nets, $split_buffers buffers."
+
+# A group of sinks can spread across the die where the net is not a channel: in the
+# clean-checkout run of commit 8ccfae9 one BUFx2 drove 12 scan-enable pins from x = 11.5 to
+# 146 um and read 368 ps, so each split buffer is sized like the drivers above.
+set split_sized 0
+foreach pin $split_loads {
+  lassign [eco_size_for_slew [get_nets -of_objects $pin] $slew_target] grown met
+  incr split_sized $grown
+}
+utl::info FLW 822 "ECO split: $split_sized split buffers sized up for slew."
+eco_parasitics_again
 eco_route_report "after splits"
+
+# SLEW: A REPEATER HALFWAY ALONG LONG NETS OF ONE SINK
+# A net of one sink that still misses the target at its driver's largest size gets an
+# ECO_SLEW_REPEATER_CELL halfway along an L from the driver to the sink, the first of the two
+# L's whose halfway point lies in a row, off every macro and tile, when the sink is over
+# ECO_ENABLE_REACH_UM away; the repeater is then sized like the drivers above. In the
+# clean-checkout run of commit 8ccfae9 the input buffer input836 (BUFx16f at the west edge)
+# drove 167 um to place8038 in the spine and read 329, 324 and 323 ps at SS, TT and FF.
+proc eco_point_in_rows {x y} {
+  set block [ord::get_db_block]
+  set in_row 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set in_row 1
+      break
+    }
+  }
+  if {!$in_row} { return 0 }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 0 }
+  }
+  return 1
+}
+# The point halfway along the L from (xd, yd) to (xl, yl) that goes along x first (first = x)
+# or along y first.
+proc eco_halfway {xd yd xl yl first} {
+  set dx [expr {$xl - $xd}]
+  set dy [expr {$yl - $yd}]
+  set half [expr {(abs($dx) + abs($dy)) / 2}]
+  set sx [expr {$dx < 0 ? -1 : 1}]
+  set sy [expr {$dy < 0 ? -1 : 1}]
+  if {$first eq "x"} {
+    if {$half <= abs($dx)} { return [list [expr {$xd + $sx * $half}] $yd] }
+    return [list $xl [expr {$yd + $sy * ($half - abs($dx))}]]
+  }
+  if {$half <= abs($dy)} { return [list $xd [expr {$yd + $sy * $half}]] }
+  return [list [expr {$xd + $sx * ($half - abs($dy))}] $yl]
+}
+# The halfway point of the first L from (xd, yd) to (xl, yl) that lies in a row off the
+# macros, or "".
+proc eco_repeater_spot {xd yd xl yl} {
+  foreach first {x y} {
+    lassign [eco_halfway $xd $yd $xl $yl $first] x y
+    if {[eco_point_in_rows $x $y]} { return [list $x $y] }
+  }
+  return ""
+}
+proc eco_inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set slew_repeaters {}
+set repeater_index 0
+foreach net_name $short_nets {
+  set net [eco_find_net $net_name]
+  if {$net eq "NULL"} continue
+  set sinks [eco_net_sink_list $net]
+  set driver [$net getFirstOutput]
+  if {$sinks eq "skip" || [llength $sinks] != 1 || $driver eq "NULL"
+      || [[[$driver getInst] getMaster] isSequential]} continue
+  lassign [eco_inst_centre [$driver getInst]] xd yd
+  lassign [lindex $sinks 0] sink_pin xl yl
+  if {(abs($xl - $xd) + abs($yl - $yd)) / double($dbu) <= $::env(ECO_ENABLE_REACH_UM)} continue
+  set spot [eco_repeater_spot $xd $yd $xl $yl]
+  if {$spot eq ""} continue
+  while {[$block findInst ecorep_$repeater_index] ne "NULL"
+         || [$block findNet ecorepnet_$repeater_index] ne "NULL"} {
+    incr repeater_index
+  }
+  lassign $spot x y
+  set pin [get_pins $sink_pin]
+  insert_buffer -buffer_cell $::env(ECO_SLEW_REPEATER_CELL) -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ecorep_$repeater_index -net_name ecorepnet_$repeater_index
+  set repeater [eco_load_driver_cell $pin]
+  eco_size_for_slew [get_nets -of_objects $pin] $slew_target
+  lappend slew_repeaters [format "%s %s (%.1f, %.1f) um %.0f ps" [get_full_name $repeater] \
+    [get_property $repeater ref_name] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [eco_net_worst_slew [get_nets -of_objects $pin]]]
+}
+utl::info FLW 821 "ECO: [llength $slew_repeaters] slew repeaters: [join $slew_repeaters {, }]"
+eco_parasitics_again
+eco_route_report "after slew repeaters"
 
 # HOLD AND SETUP
 # Hold cells go to their loads (hold_cells.tcl); setup is repaired by sizing and flavour only,
@@ -461,40 +567,9 @@ eco_route_report "after hold cells at the pin"
 # trial e23, with 20 ps, the weight gate of g_weight_stage[0] and the activation gate (-4.6
 # and +4.0 ps in the session) went to +8.1 and +7.3 ps at sign-off's SS, but the weight gate
 # of g_weight_stage[1] (+14.1 ps, its enable on a BUFx4f with a second sink, the repeater
-# sized to BUFx6f) fell to -17.9 ps, so only enables under 10 ps get one.
-proc eco_point_in_rows {x y} {
-  set block [ord::get_db_block]
-  set in_row 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      set in_row 1
-      break
-    }
-  }
-  if {!$in_row} { return 0 }
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 0 }
-  }
-  return 1
-}
-# The point halfway along the L from (xd, yd) to (xl, yl) that goes along x first (first = x)
-# or along y first.
-proc eco_halfway {xd yd xl yl first} {
-  set dx [expr {$xl - $xd}]
-  set dy [expr {$yl - $yd}]
-  set half [expr {(abs($dx) + abs($dy)) / 2}]
-  set sx [expr {$dx < 0 ? -1 : 1}]
-  set sy [expr {$dy < 0 ? -1 : 1}]
-  if {$first eq "x"} {
-    if {$half <= abs($dx)} { return [list [expr {$xd + $sx * $half}] $yd] }
-    return [list $xl [expr {$yd + $sy * ($half - abs($dx))}]]
-  }
-  if {$half <= abs($dy)} { return [list $xd [expr {$yd + $sy * $half}]] }
-  return [list [expr {$xd + $sx * ($half - abs($dy))}] $yl]
-}
+# sized to BUFx6f) fell to -17.9 ps. With 10 ps, in the clean-checkout run of commit 8ccfae9,
+# the activation gate went from +6.5 ps before the repeater to -0.5 ps at sign-off, so only
+# enables under 5 ps get one.
 set enable_buffers 0
 set enable_short {}
 set enable_index 0
@@ -520,14 +595,7 @@ foreach inst [$block getInsts] {
     lappend enable_short [format "%s (%.1f ps, driver %.1f um away)" $gate_name $slack $reach]
     continue
   }
-  set spot ""
-  foreach first {x y} {
-    lassign [eco_halfway $xd $yd $xl $yl $first] x y
-    if {[eco_point_in_rows $x $y]} {
-      set spot [list $x $y]
-      break
-    }
-  }
+  set spot [eco_repeater_spot $xd $yd $xl $yl]
   if {$spot eq ""} {
     lappend enable_short [format "%s (%.1f ps, no row halfway)" $gate_name $slack]
     continue
