@@ -1207,4 +1207,8 @@ and by reading the scripts.
        place, and capacitance was met. Repeaters and split buffers are
        still sized from the placement estimate: there an enable repeater
        took its gate from +6.5 to -0.5 ps, and a BUFx2 split buffer on 12
-       scan-enable pins across the west half read 368 ps.
+       scan-enable pins across the west half read 368 ps. Since commit
+       afc1f74 split buffers are sized for slew and enables get a
+       repeater only under 5 ps (trial e25: setup and hold met), but the
+       same split buffer, sized to BUFx3 from the estimate, read 482 ps
+       once routed.

@@ -168,15 +168,16 @@ misses at SS (record "neva_mac ECO on the routed top").
   sized (every register with
   ``ECO_SIZE_REGISTERS=1``, but with all of them sized the west column
   channel did not route, trial e7)
-* slew, registers: a register whose net still misses the target keeps its
-  size and its near sinks, and its sinks over 40 um away
-  (``ECO_REGISTER_REACH_UM``) go behind one BUFx4f at the register's place
-  (``ECO_REGISTER_BUFFER_CELL``), sized up like the drivers above until they
-  meet the target; nets that reach a clock pin, tile or SRAM are left alone.
-  Before this step a register reaching that far was sized, and the psum
-  buffer's read registers in the spine found no room for SDFHx2 and went
-  back to SDFHx1 (trial e19: 543 ps at a sink 66 um away, and 493 ps at a
-  scan input 17 um away on the same net)
+* slew, registers: a register whose net reaches a sink over 40 um away
+  (``ECO_REGISTER_REACH_UM``) is sized like the drivers above, with room
+  made at its place in its row (below). One that finds no room goes back
+  to its size, and its sinks over 40 um away go behind one BUFx4f
+  (``ECO_REGISTER_BUFFER_CELL``), placed beside it at once with room made
+  in the nearest row within 15 um, or taken out again where there is
+  none; nets that reach a clock pin, tile or SRAM are left alone. Without
+  the buffer, the psum buffer's read registers in the spine went back to
+  SDFHx1 (trial e19: 543 ps at a sink 66 um away, and 493 ps at a scan
+  input 17 um away on the same net)
 * slew, nets of many sinks: a net still over the target with more than 16
   sinks, not driven by a register, which reaches no clock pin, tile or
   SRAM, is cut along the longer side of its sinks' box into groups of at

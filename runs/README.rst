@@ -621,6 +621,16 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 0
      - 64,012
      - make_signoff.rst
+   * - top, ``make top-eco`` of commit afc1f74 (split buffers sized, slew repeaters, enable repeaters under 5 ps) on the routed base of the clean run of 8ccfae9, trial e25, 8 threads
+     - neva_mac
+     - sign-off (electrical open; slack passes), flat timing (port paths fail)
+     - +2.4
+     - 0.0
+     - +2.9
+     - n/a
+     - 0
+     - 64,012
+     - neva_mac_eco.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the
