@@ -20,8 +20,10 @@ step() {
   fi
 }
 
+# One job at a time: with four, a mutant's bench once failed to start (prlimit: Text file busy),
+# a race between the command's own jobs that fails the step.
 signoff_function() {
-  signoff run signoff/neva_mac.toml -j 4 --only "$SIGNOFF_FUNCTION_CHECKS" --out build/signoff/neva_mac.function
+  signoff run signoff/neva_mac.toml -j 1 --only "$SIGNOFF_FUNCTION_CHECKS" --out build/signoff/neva_mac.function
 }
 
 signoff_tile_lock() {
