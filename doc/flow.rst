@@ -171,13 +171,14 @@ misses at SS (record "neva_mac ECO on the routed top").
 * slew, registers: a register whose net reaches a sink over 40 um away
   (``ECO_REGISTER_REACH_UM``) is sized like the drivers above, with room
   made at its place in its row (below). One that finds no room goes back
-  to its size, and its sinks over 40 um away go behind one BUFx4f
+  to its size, and its sinks over 40 um away go behind one BUFx6f
   (``ECO_REGISTER_BUFFER_CELL``), placed beside it at once with room made
   in the nearest row within 15 um, or taken out again where there is
   none; nets that reach a clock pin, tile or SRAM are left alone. Without
   the buffer, the psum buffer's read registers in the spine went back to
   SDFHx1 (trial e19: 543 ps at a sink 66 um away, and 493 ps at a scan
-  input 17 um away on the same net)
+  input 17 um away on the same net), and a BUFx4f there read 350 ps at a
+  sink 78 um away (trial e25)
 * slew, nets of many sinks: a net still over the target with more than 16
   sinks, not driven by a register, which reaches no clock pin, tile or
   SRAM, is cut along the longer side of its sinks' box into groups of at
@@ -185,15 +186,18 @@ misses at SS (record "neva_mac ECO on the routed top").
   buffer's load-enable net, 58 sinks along 55 um of the west column
   channel, read 442 ps at SS even behind a BUFx12f on trial e9's database;
   a register's net of 15 sinks put behind one buffer cost 118 ps of setup
-  in trial e17); each BUFx2 is then sized up like the drivers above,
+  in trial e17); each BUFx2 is then sized up like the drivers above, but
+  until its net meets 192 ps (320 ps less 40%, ``ECO_NEW_SLEW_MARGIN``),
   since a group can spread across the die where the net is not a channel
-  (in the clean run of commit 8ccfae9 one drove 12 scan-enable pins from
-  x = 11.5 to 146 um and read 368 ps)
+  and the estimate reads such nets too fast (in the clean run of commit
+  8ccfae9 one BUFx2 drove 12 scan-enable pins from x = 11.5 to 146 um and
+  read 368 ps; sized to BUFx3 within 288 ps in trial e25, it read 482 ps
+  once routed)
 * slew, long nets of one sink: a net that still misses the target at its
   driver's largest size, with one sink over 40 um away and no register
   driving it, gets a BUFx4f (``ECO_SLEW_REPEATER_CELL``) halfway along the
   first L from driver to sink whose halfway point lies in a row off every
-  tile and SRAM, sized up like the drivers above (in the same run the input
+  tile and SRAM, sized up like the split buffers (in the same run the input
   buffer of one port, a BUFx16f, drove 167 um to its one sink and read
   323 ps even at FF)
 * hold repair (10 ps margin, at most 2% more buffers), each new chain moved

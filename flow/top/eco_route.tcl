@@ -224,6 +224,10 @@ proc eco_sizable_driver {net inst} {
 }
 set slew_limit $::env(ECO_SLEW_LIMIT_PS)
 set slew_target [expr {$slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+# New buffers are sized against a tighter target, because their nets are read from the placement
+# estimate, which reads long nets in the west half too fast: in trial e25 a split buffer sized
+# to BUFx3 within 288 ps read 482 ps once routed, and a register buffer 350 ps.
+set new_slew_target [expr {$slew_limit * (1.0 - $::env(ECO_NEW_SLEW_MARGIN) / 100.0)}]
 # Sizes the driver of the timer's net up until the net meets the target; returns
 # {sized met}.
 proc eco_size_for_slew {net target} {
@@ -360,7 +364,7 @@ utl::info FLW 806 "ECO split: $split_nets nets, $split_buffers buffers."
 # 146 um and read 368 ps, so each split buffer is sized like the drivers above.
 set split_sized 0
 foreach pin $split_loads {
-  lassign [eco_size_for_slew [get_nets -of_objects $pin] $slew_target] grown met
+  lassign [eco_size_for_slew [get_nets -of_objects $pin] $new_slew_target] grown met
   incr split_sized $grown
 }
 utl::info FLW 822 "ECO split: $split_sized split buffers sized up for slew."
@@ -444,7 +448,7 @@ foreach net_name $short_nets {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name ecorep_$repeater_index -net_name ecorepnet_$repeater_index
   set repeater [eco_load_driver_cell $pin]
-  eco_size_for_slew [get_nets -of_objects $pin] $slew_target
+  eco_size_for_slew [get_nets -of_objects $pin] $new_slew_target
   lappend slew_repeaters [format "%s %s (%.1f, %.1f) um %.0f ps" [get_full_name $repeater] \
     [get_property $repeater ref_name] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
     [eco_net_worst_slew [get_nets -of_objects $pin]]]
