@@ -1211,4 +1211,6 @@ and by reading the scripts.
        afc1f74 split buffers are sized for slew and enables get a
        repeater only under 5 ps (trial e25: setup and hold met), but the
        same split buffer, sized to BUFx3 from the estimate, read 482 ps
-       once routed.
+       once routed. Since commit 0497609 new buffers are sized to 192 ps
+       on the estimate (trial e26: 4 slew pins at SS, one of them behind
+       the split buffer, now BUFx6f, at 541 ps, set by its wire).

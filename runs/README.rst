@@ -631,6 +631,16 @@ routing overflow, DRC the router's violations. Area is the die area.
      - 0
      - 64,012
      - neva_mac_eco.rst
+   * - top, ``make top-eco`` of commit 0497609 (new buffers sized to 192 ps, register buffers BUFx6f) on the same base, trial e26, 8 threads
+     - neva_mac
+     - sign-off (electrical open; slack passes), flat timing
+     - +2.5
+     - 0.0
+     - +4.8
+     - n/a
+     - 0
+     - 64,012
+     - neva_mac_eco.rst
 
 The tile's sign-off run (``signoff run signoff/mac_tile.toml``) reads 0 DRC
 violations, LVS pass, 0.41% IR drop against 0.8%, and 11.3 mW on the

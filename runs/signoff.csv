@@ -13,16 +13,16 @@ mac_tile,synth_cells,22289
 mac_tile,timed_endpoints,7028
 mac_tile,wire_length_um,84430.2
 neva_mac,bench_cycles_per_block,272
-neva_mac,cell_area_um2,3688.48
+neva_mac,cell_area_um2,3688.62
 neva_mac,core_area_um2,64012
 neva_mac,die_area_um2,64012
 neva_mac,excepted_endpoints,4
 neva_mac,exceptions,6
-neva_mac,hold_slack_ns,0.002943
+neva_mac,hold_slack_ns,0.00478
 neva_mac,max_delays_ns,5.943
 neva_mac,period_ns,0.943
 neva_mac,power_mw,198.945
-neva_mac,setup_slack_ns,0.002449
+neva_mac,setup_slack_ns,0.002484
 neva_mac,synth_cells,15180
 neva_mac,timed_endpoints,26986
-neva_mac,wire_length_um,571983
+neva_mac,wire_length_um,572074

@@ -38,13 +38,13 @@ at SS on the top's port paths because it counts the port budgets from
 the mean clock arrival over the tiles' registers as well (see Open
 items). The run exits with status 2 for that reason.
 
-The ECO of commit afc1f74, run on that clean run's routed base (trial e25,
-runs/neva_mac_eco.rst), meets setup (+2.4 ps at SS) and hold (+2.9 ps at
-FF) at every mode and corner. Only `electrical` stays open there: 8 slew
-pins at SS, 5 at TT and 3 at FF, on three nets. Sign-off of its
-databases reads `SIGNOFF OPEN neva_mac` with 28 checks passed and
+The current ECO (commit 0497609), run on that clean run's routed base
+(trial e26, runs/neva_mac_eco.rst), meets setup (+2.5 ps at SS) and hold
+(+4.8 ps at FF) at every mode and corner. Only `electrical` stays open
+there: 4 slew pins at SS, 3 at TT and 1 at FF, on two nets. Sign-off of
+its databases reads `SIGNOFF OPEN neva_mac` with 28 checks passed and
 `electrical` open; `signoff/pending` and runs/signoff.csv describe this
-trial.
+trial. The current commit has had no clean-checkout run of its own.
 
 Release 1.0 (commit d526841, tag `v1.0`) is the only release. Its top
 reads `SIGNOFF FAIL` (setup -80.8 ps, hold -44.3 ps, 626 slew misses and
@@ -59,7 +59,7 @@ unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | tile: setup +16.4 ps (SS), hold +12.2 ps (FF); top: setup -0.5 ps (SS), hold +8.1 ps (FF); top in trial e25: setup +2.4 ps, hold +2.9 ps | sign-off |
+| clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 943 ps | tile: setup +16.4 ps (SS), hold +12.2 ps (FF); top: setup -0.5 ps (SS), hold +8.1 ps (FF); top in trial e26: setup +2.5 ps, hold +4.8 ps | sign-off |
 | placed timing at the trial netlist | WNS >= -47 ps | tile +32.4 ps; top -1.5 ps (hold at FF -25.6 ps before the tree) | runs/mac_tile_placement.rst, `make top-timing` (earlier runs) |
 | throughput | <= 272 cycles per block | 272 | bench `workload`, sign-off `bench` |
 | tile cells (ROWS = 4) | about 22,000 | 22,289 after synthesis | tile sign-off |
@@ -69,10 +69,10 @@ unless the row names another run.
 | static IR drop, top share | <= 2.2% | 2.08% | top sign-off |
 | sliced registers on slot | >= 95% | 99.7% (1,420 of 1,424, routed tile) | `make tile-slice-report` |
 | DRC / LVS | clean | tile and top: 0 router violations, deck clean, LVS pass | sign-off |
-| slew | <= 320 ps | tile met; top 17 pins over at SS, 4 at TT, 1 at FF; 8, 5 and 3 in trial e25 | sign-off `electrical` |
+| slew | <= 320 ps | tile met; top 17 pins over at SS, 4 at TT, 1 at FF; 4, 3 and 1 in trial e26 | sign-off `electrical` |
 | port-register skew | <= 47.15 ps | top 45.1 ps | sign-off `clocks` |
 | power (workload, TT) | none | tile 11.3 mW, top 198.9 mW | sign-off |
-| flat timing across the tile boundary | >= 0 | setup +77.8 ps into and +434.0 ps out of the tiles (SS), hold +41.0 ps into and +15.9 ps out of them (FF); top-level port paths setup -27.5 ps at SS (-23.1 ps in trial e25) | `make flat-timing` |
+| flat timing across the tile boundary | >= 0 | setup +77.8 ps into and +434.0 ps out of the tiles (SS), hold +41.0 ps into and +15.9 ps out of them (FF); top-level port paths setup -27.5 ps at SS (-24.2 ps in trial e26) | `make flat-timing` |
 | scan flush | every chain | tile 2 chains (1,738 shift cycles), top 16 chains (2,408), 0 mismatches | `make scan-flush` |
 | reset crossing | every register | 111 checks over two resets of 4 edges pass | `make reset-xcheck` |
 | mutants caught | 85% and 70% | top 30 of 30, control 20 of 20; tile 30 of 30, control 20 of 20 (four of the tile's control mutants only by the tile's own bench) | sign-off `mutants` |
@@ -116,6 +116,9 @@ the top, the tile flow from RTL through global placement with its constraint,
 supply and floorplan checks, the top's synthesis, `signoff run --early` on
 both levels, the tile unit testbench, the four-state reset simulation and the
 bad-input runs of the own checks. It ends with a line `N passed, N failed`.
+The top's function checks run one sign-off job at a time, because with
+four the command once failed to start a mutant's bench (`Text file busy`)
+on a loaded machine; CI took about 15 minutes so.
 
 Other targets:
 
@@ -132,15 +135,15 @@ Other targets:
 Every item that is not met stands in `signoff/pending` with its figure
 and reason. The larger ones:
 
-- Slew, on three nets in trial e25: the clock gates' scan-enable pins
-  behind a split buffer whose group spreads across the west half, which
-  the placement estimate sized to BUFx3 and which reads 482 ps routed;
-  the 15 sinks of the `weight_half` register over 125 um (design review
-  R5); and one psum read register buffer 78 um from its sink. The ECO
-  sizes its new buffers from the placement estimate, which reads long
-  nets in the west half too fast (design review R11).
-- Setup on the clock-gate enables has little margin (+4.4 and +4.6 ps in
-  trial e25's closing report). The gates sit at the root of their gated
+- Slew, on two nets in trial e26: the header clock gate's scan-enable
+  pin, 541 ps at SS and 498 ps at FF behind a BUFx6f split buffer whose
+  group spreads across the west half, so its wire sets it; and the 15
+  sinks of the `weight_half` register over 125 um (design review R5).
+  The ECO sizes its new buffers from the placement estimate, which reads
+  long nets in the west half too fast, now with a 40% margin (design
+  review R11).
+- Setup on the clock-gate enables has little margin (+3.2 and +4.7 ps in
+  trial e26's closing report). The gates sit at the root of their gated
   trees in the west column channel, with their clock pins about 220 ps
   ahead of the port registers' mean from which the input delay counts,
   and the fill decoder's enables reach them over about 104 um from the
