@@ -27,12 +27,13 @@ The tile is signed off; the top is not. In the clean-checkout
   are met;
 - hold is met at every corner (+9.3 / +10.4 / +8.1 ps at SS / TT / FF);
 - 17 pins miss the 320 ps slew limit at SS, 4 at TT and 1 at FF;
-  capacitance and fanout are met;
+  capacitance is met, and fanout has no limit in Liberty or the SDC;
 - routing (no violation), LVS, DRC, static drop (2.08% against 2.2%),
   clocks, port budgets, the benches, coverage, mutants, equivalence and
   gate-level simulation pass.
 
-Every failing item has a row in `signoff/pending`. The project's own
+The verdict is OPEN because each failing check had a row in the clone's
+`signoff/pending`, which still described an earlier trial. The project's own
 checks on that run pass, except flat timing, which reads setup -27.5 ps
 at SS on the top's port paths because it counts the port budgets from
 the mean clock arrival over the tiles' registers as well (see Open
